@@ -236,8 +236,8 @@ puts [format "clock: core_clk %d flops, %.3f to %.3f ns, mean %.3f ns (slow)" $c
 
 # SRAM clocks
 # Each SRAM clock takes a buffer of its own next to the pin, fed from the point on the way to
-# its slot's flops that leaves it 0.9 ns ahead of the mean flop arrival at the slow corner. That
-# pays for the SRAM's long clock-to-output and covers its input hold times.
+# its slot's flops that leaves it 0.8 to 1.0 ns ahead of the mean flop arrival at the slow
+# corner. That pays for the SRAM's long clock-to-output and covers its input hold times.
 set sram_lead 0.9
 set sram_buffer sg13g2_buf_8
 foreach iterm $sram_clock_pins {
@@ -284,14 +284,34 @@ foreach iterm $sram_clock_pins {
     set buffer_delay [expr {[pin_arrival $iterm core_clk slow] - [pin_arrival [$choice getFirstOutput] core_clk slow]}]
   }
   set lead [expr {$core_mean - [pin_arrival $iterm core_clk slow]}]
-  puts [format "clock: %s clock from %s, %.3f ns ahead (slow)" [$inst getName] [$choice getName] $lead]
+
+  # The tree's points lie 0.1 to 0.17 ns apart, so the buffer's size takes up the rest.
+  set buffer [$block findInst $name]
+  set best [list [expr {abs($lead - $sram_lead)}] $sram_buffer $lead]
+  if {[lindex $best 0] > 0.03} {
+    foreach master {sg13g2_buf_4 sg13g2_buf_16} {
+      $buffer swapMaster [[ord::get_db] findMaster $master]
+      update_routes
+      set trial [expr {$core_mean - [pin_arrival $iterm core_clk slow]}]
+      if {abs($trial - $sram_lead) < [lindex $best 0]} {
+        set best [list [expr {abs($trial - $sram_lead)}] $master $trial]
+      }
+    }
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+    update_routes
+    set lead [expr {$core_mean - [pin_arrival $iterm core_clk slow]}]
+  }
+  puts [format "clock: %s clock from %s through %s, %.3f ns ahead (slow)" [$inst getName] [$choice getName] \
+    [lindex $best 1] $lead]
 }
 
 # AXI tree
 # The axi_clk tree gets a chain of clock buffers at its root that brings its registers to the
-# crossing tap's arrival at the slow corner. The chain copies the trunk, buf_16 stages at the
-# trunk's pitch running east along the band and back, so that both scale alike over the corners
-# and from estimate to extraction. Delay cells would not.
+# crossing tap's arrival at the slow corner. The chain is built like the trunk, buf_16 stages
+# running east along the band and back, so that both scale alike over the corners and from
+# estimate to extraction, which delay cells would not. Its stages stand half the trunk's pitch
+# apart: at the full pitch the chain held twice the wire per ns of the core's path, and after
+# extraction at max RC it ran 0.33 ns late at the slow corner.
 set axi_arrivals [clock_arrivals axi_clk]
 set core_crossing [lindex [arrival_stats $arrivals $sinks(crossing) slow] 1]
 set axi_bare [lindex [arrival_stats $axi_arrivals [dict keys $axi_arrivals] slow] 1]
@@ -306,7 +326,8 @@ set end_y [expr {$end_y / double($dbu)}]
 foreach iterm $axi_loads {
   $iterm disconnect
 }
-set stage_delay 0.17
+set chain_pitch [expr {$trunk_pitch / 2.0}]
+set stage_delay 0.14
 set chain_stages 0
 for {set round 0} {$round < 3} {incr round} {
   set wanted [expr {max(1, round(($core_crossing - $axi_bare) / $stage_delay))}]
@@ -317,7 +338,7 @@ for {set round 0} {$round < 3} {incr round} {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
   }
-  set length [expr {$wanted * $trunk_pitch}]
+  set length [expr {$wanted * $chain_pitch}]
   set turn_x [expr {max($end_x, ($length + $root_x + $end_x) / 2.0)}]
   set chain_net [clock_chain clock_axi_delay $trunk_buffer $axi_net [list $root_x $axi_pin_y \
     $root_x $lane_y $turn_x $lane_y $turn_x [expr {$lane_y + 2 * 3.78}] $end_x [expr {$lane_y + 2 * 3.78}] \

@@ -32,9 +32,18 @@ progress [format "global route done, setup %.3f ns (slow), hold %.3f ns (fast) o
   [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene fast]]
 
 # Repair on global routes
-# Routed clock wires run faster than the tree stage's estimate, which shifts hold by up to
-# 0.2 ns, so hold is repaired again with a margin that extraction leaves positive.
-repair_timing -setup -repair_tns 100
+# Global routes load the SRAM outputs and the long command buses beyond their limits, so the
+# nets are repaired again on them. Extraction at max RC read up to 50% more load on the SRAM
+# outputs and 0.4 ns more delay on the 0.86 mm merge-chain nets than global routes, so the
+# repair keeps margins and buffers every wire over 400 um. scan_mode is a constant in the functional constraints, and
+# repair_design leaves a constant net alone, so its case analysis is lifted for the repair to
+# buffer its 500 test-enable loads. Routed clock wires run faster than the tree stage's
+# estimate, which shifts hold by up to 0.2 ns, so hold is repaired again with a margin that
+# extraction leaves positive.
+unset_case_analysis [get_ports scan_mode]
+repair_design -max_wire_length 400 -slew_margin 20 -cap_margin 30
+set_case_analysis 0 [get_ports scan_mode]
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 global_route -start_incremental
 detailed_placement
