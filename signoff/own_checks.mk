@@ -4,7 +4,7 @@ OWN_BUILD ?= build/gandak_trg
 OWN_NETLIST ?= $(OWN_BUILD)/synth/gandak_trg.v
 OWN_PLACED ?= $(OWN_BUILD)/place/placed.odb
 OWN_CHAINS ?= $(OWN_BUILD)/place/scan_chains.txt
-OWN_FINAL ?= $(OWN_BUILD)/route/routed.odb
+OWN_FINAL ?= $(OWN_BUILD)/final/final.odb
 # Database after the ECO; when set, eco_area also compares it with OWN_FINAL.
 OWN_ECO ?=
 # Taps, repair and the clock tree add up to about 10 points to the starting 52%.

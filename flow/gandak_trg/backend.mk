@@ -2,13 +2,14 @@
 
 CTS := $(BUILD_DIR)/cts/cts.odb
 ROUTE := $(BUILD_DIR)/route/route.odb
+ECO := $(BUILD_DIR)/eco/eco.odb
 FINAL := $(BUILD_DIR)/final/final.odb
 GDS := $(BUILD_DIR)/final/$(DESIGN).gds
 
 # Detailed routing is most of the run, so the route stage has a time-out of its own.
 ROUTE_TIMEOUT ?= 4h
 
-.PHONY: cts route final gds
+.PHONY: cts route eco final gds
 
 # Clock trees and repair
 cts: $(CTS)
@@ -30,15 +31,42 @@ $(BUILD_DIR)/route/inputs.sha256: $(CTS) FORCE
 $(ROUTE): $(BUILD_DIR)/route/inputs.sha256
 	@mkdir -p $(@D)
 	@echo "openroad: flow/gandak_trg/route.tcl > $(@D)/route.log, time-out $(ROUTE_TIMEOUT)"
-	@timeout $(ROUTE_TIMEOUT) $(OPENROAD) flow/gandak_trg/route.tcl 2>&1 | tee $(@D)/route.log | \
-	  grep --line-buffered -E '^route:|^\[ERROR' || { tail -n 30 $(@D)/route.log; exit 1; }
+	@{ timeout $(ROUTE_TIMEOUT) $(OPENROAD) flow/gandak_trg/route.tcl; echo $$? > $(@D)/status; } 2>&1 | \
+	  tee $(@D)/route.log | grep --line-buffered -E '^route:|^\[ERROR'; \
+	  [ "$$(cat $(@D)/status)" = 0 ] || { tail -n 30 $(@D)/route.log; exit 1; }
 	@cat $(@D)/summary.txt
+
+# Repair on the routed and extracted database
+# Each round is a session of its own that starts from the extraction of the round before. A
+# second round repairs what the first one's new wires left, and copies a database that needs
+# nothing.
+ECO_ROUND1 := $(BUILD_DIR)/eco/round1.odb
+
+define run_eco
+	@mkdir -p $(BUILD_DIR)/eco
+	@echo "openroad: flow/gandak_trg/eco.tcl $(1) > $(BUILD_DIR)/eco/$(notdir $(3)).log, time-out $(ROUTE_TIMEOUT)"
+	@{ ECO_FROM=$(1) ECO_FROM_SPEF=$(2) ECO_TO=$(3) timeout $(ROUTE_TIMEOUT) $(OPENROAD) flow/gandak_trg/eco.tcl; \
+	  echo $$? > $(BUILD_DIR)/eco/status; } 2>&1 | tee $(BUILD_DIR)/eco/$(notdir $(3)).log | \
+	  grep --line-buffered -E '^eco:|^\[ERROR'; \
+	  [ "$$(cat $(BUILD_DIR)/eco/status)" = 0 ] || { tail -n 30 $(BUILD_DIR)/eco/$(notdir $(3)).log; exit 1; }
+endef
+
+eco: $(ECO)
+
+$(BUILD_DIR)/eco/inputs.sha256: $(ROUTE) FORCE
+	@scripts/stamp.sh $@ $(ROUTE) $(SETUP) $(SDC) flow/gandak_trg/eco.tcl
+
+$(ECO_ROUND1): $(BUILD_DIR)/eco/inputs.sha256
+	$(call run_eco,route/route,route/,eco/round1)
+
+$(ECO): $(ECO_ROUND1)
+	$(call run_eco,eco/round1,eco/round1.,eco/eco)
 
 # Final database, netlists, GDS and picture
 final gds: $(GDS)
 
-$(BUILD_DIR)/final/inputs.sha256: $(ROUTE) FORCE
-	@scripts/stamp.sh $@ $(ROUTE) $(SETUP) flow/gandak_trg/finish.tcl flow/gandak_trg/layout_image.py
+$(BUILD_DIR)/final/inputs.sha256: $(ECO) FORCE
+	@scripts/stamp.sh $@ $(ECO) $(SETUP) flow/gandak_trg/finish.tcl flow/gandak_trg/layout_image.py
 
 $(FINAL): $(BUILD_DIR)/final/inputs.sha256
 	$(call run_openroad,flow/gandak_trg/finish.tcl,$(@D)/finish.log)

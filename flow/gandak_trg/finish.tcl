@@ -4,7 +4,7 @@ source flow/lib/common.tcl
 set out $::env(BUILD_DIR)/final
 file mkdir $out
 
-read_db $::env(BUILD_DIR)/route/route.odb
+read_db $::env(BUILD_DIR)/eco/eco.odb
 global_connect
 check_placement -verbose
 
