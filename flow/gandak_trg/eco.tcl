@@ -76,9 +76,10 @@ global_route -start_incremental
 
 # SRAM outputs
 # The resizer buffers an SRAM output next to its loads, and gives the new net from the pin no
-# wire load, so an output over its 64 fF stays over it. An output above 50 fF gets a buffer
-# of its own beside the pin instead.
-set_max_capacitance 0.050 [get_pins */A_DOUT[*]]
+# wire load, so an output over its 64 fF stays over it. An output above 40 fF gets a buffer
+# of its own beside the pin instead, with room for the detours that the round's new wires
+# force on the rest.
+set_max_capacitance 0.040 [get_pins */A_DOUT[*]]
 report_check_types -max_capacitance -violators > $out/$round.sram_outputs.txt
 set_max_capacitance 0.064 [get_pins */A_DOUT[*]]
 set handle [open $out/$round.sram_outputs.txt]
@@ -96,7 +97,7 @@ foreach name $sram_outputs {
     -buffer_name ${round}_sram_out_$count -net_name ${round}_sram_out_net_$count
   incr count
 }
-progress "$count SRAM outputs over 50 fF buffered at the pin"
+progress "$count SRAM outputs over 40 fF buffered at the pin"
 
 # Tie cells
 # The placement shares a tie cell among nearby loads, but some groups still join SRAMs of two
