@@ -101,13 +101,15 @@ include tests/cases.mk
 # Every level is rebuilt from the checkout, then the signoff command and the
 # project's own checks run; the target fails if any of them fails.
 SIGNOFF_JOBS ?= 12
+# --record renews runs/signoff.csv, which is then committed.
+SIGNOFF_ARGS ?=
 .PHONY: signoff four-state
 four-state:
 	@scripts/four_state.sh rtl
 
 signoff: final
 	@failed=0; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) || failed=$$((failed + 1)); \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory own-checks OWN_FINAL=$(BUILD_DIR)/final/final.odb || failed=$$((failed + 1)); \
 	scripts/four_state.sh rtl || failed=$$((failed + 1)); \
 	scripts/four_state.sh $(BUILD_DIR)/final/$(DESIGN).v || failed=$$((failed + 1)); \

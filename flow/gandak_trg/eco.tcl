@@ -76,15 +76,31 @@ global_route -start_incremental
 
 # SRAM outputs
 # The resizer buffers an SRAM output next to its loads, and gives the new net from the pin no
-# wire load, so an output over its 64 fF stays over it. An output above 40 fF gets a buffer
-# of its own beside the pin instead, with room for the detours that the round's new wires
-# force on the rest.
+# wire load, so an output over its 64 fF stays over it. An output whose loads reach more than
+# 100 um from the pin, or that reads above 40 fF, gets a buffer of its own beside the pin
+# instead. The margin leaves room for the detours that a round's new wires force on the rest.
 set_max_capacitance 0.040 [get_pins */A_DOUT[*]]
 report_check_types -max_capacitance -violators > $out/$round.sram_outputs.txt
 set_max_capacitance 0.064 [get_pins */A_DOUT[*]]
 set handle [open $out/$round.sram_outputs.txt]
-set sram_outputs [lsort -unique [regexp -all -inline {\S+/A_DOUT\[\d+\]} [read $handle]]]
+set sram_outputs [regexp -all -inline {\S+/A_DOUT\[\d+\]} [read $handle]]
 close $handle
+foreach sram [instances_of $sram_master] {
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || $net eq "NULL"} continue
+    lassign [$iterm getAvgXY] - pin_x pin_y
+    set reach 0
+    foreach load [$net getITerms] {
+      lassign [$load getAvgXY] - x y
+      set reach [expr {max($reach, abs($x - $pin_x) + abs($y - $pin_y))}]
+    }
+    if {$reach > 100000} {
+      lappend sram_outputs "[$sram getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+set sram_outputs [lsort -unique $sram_outputs]
 set core [$block getCoreArea]
 set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
 set count 0
@@ -97,12 +113,12 @@ foreach name $sram_outputs {
     -buffer_name ${round}_sram_out_$count -net_name ${round}_sram_out_net_$count
   incr count
 }
-progress "$count SRAM outputs over 40 fF buffered at the pin"
+progress "$count SRAM outputs buffered at the pin"
 
 # Tie cells
 # The placement shares a tie cell among nearby loads, but some groups still join SRAMs of two
 # slots, a net of over 2 mm whose slew breaks the SRAM pins' limit. Each instance on such a net
-# gets a tie cell of its own beside it.
+# gets a tie cell of its own beside it. A net with one instance stays as it is.
 set count 0
 foreach {master port} [concat $tie_high $tie_low] {
   foreach tie [instances_of $master] {
@@ -114,6 +130,7 @@ foreach {master port} [concat $tie_high $tie_low] {
         dict lappend loads [[$iterm getInst] getName] $iterm
       }
     }
+    if {[dict size $loads] < 2} continue
     set xs [lsort -integer [lmap iterm [concat {*}[dict values $loads]] {lindex [$iterm getAvgXY] 1}]]
     set ys [lsort -integer [lmap iterm [concat {*}[dict values $loads]] {lindex [$iterm getAvgXY] 2}]]
     if {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] < 200000} continue
@@ -214,13 +231,14 @@ global_connect
 check_placement -verbose
 
 # Extraction
-# As in the route stage, max and min RC scale the kit's nominal rules by 11%. The database is
-# written first, because extraction drops the router's patches.
+# Max and min RC scale the kit's nominal rules by 12%, as sign-off does. The route stage
+# scales them by 11%, which left one SRAM output 0.3 fF over its limit at sign-off. The
+# database is written first, because extraction drops the router's patches.
 save_stage $to
 define_process_corner -ext_model_index 0 $rcx_rules
 extract_parasitics -ext_model_file $rcx_rules
 set scale 1.0
-foreach {corner factor} {slow 1.11 fast 0.89 typ 1.0} {
+foreach {corner factor} {slow 1.12 fast 0.88 typ 1.0} {
   set step [expr {$factor / $scale}]
   adjust_rc -res_factor $step -cc_factor $step -gndc_factor $step
   set scale $factor
