@@ -74,7 +74,36 @@ fix of every run that changed something.
      - 0
      - 1.286
      - `<first_full_pass.rst>`_
+   * - route_second
+     - routed, extracted
+     - +0.616
+     - 0.00
+     - -0.035
+     - 0 (global route)
+     - n/a
+     - 1.328
+     - `<second_full_pass.rst>`_
+   * - eco_round1
+     - repaired, extracted
+     - +0.597
+     - 0.00
+     - +0.024
+     - n/a
+     - n/a
+     - 1.336
+     - `<second_full_pass.rst>`_
+   * - full2
+     - sign-off
+     - +0.600
+     - 0.00
+     - +0.024
+     - n/a
+     - 0 (main rules)
+     - 1.338
+     - `<second_full_pass.rst>`_
 
 The hold figures before the tree all sit at SRAM inputs, which the early SRAM clock of the
-tree is meant to cover. ``gandak_trg_placed.png`` shows the placed design of ``place_mux4`` and ``gandak_trg_final.png`` the routed design of ``route_first`` (written by ``make image``
-with scripts/layout_image.py).
+tree is meant to cover. ``gandak_trg_placed.png`` shows the placed design of ``place_mux4`` (written by ``make image``
+with scripts/layout_image.py) and ``gandak_trg_final.png`` the signed-off layout of ``full2``
+(written by the finish stage with flow/gandak_trg/layout_image.py). ``signoff.csv`` holds the
+figures of ``full2`` as ``signoff run --record`` wrote them.

@@ -1,0 +1,17 @@
+name,figure,value
+gandak_trg,bench_event_cycles,1082
+gandak_trg,bench_match_units,3
+gandak_trg,cell_area_um2,1.33849e+06
+gandak_trg,core_area_um2,4.46524e+06
+gandak_trg,die_area_um2,4.5459e+06
+gandak_trg,event_overhead_cycles,58
+gandak_trg,excepted_endpoints,70
+gandak_trg,exceptions,9
+gandak_trg,hold_slack_ns,0.023938
+gandak_trg,max_delays_ns,38
+gandak_trg,period_ns,8.421
+gandak_trg,power_mw,46.1419
+gandak_trg,setup_slack_ns,0.599814
+gandak_trg,synth_cells,34898
+gandak_trg,timed_endpoints,55678
+gandak_trg,wire_length_um,4.62031e+06
