@@ -3,8 +3,16 @@
 // buffer, fit, decision and registers. Broadcasts leave the hub both ways,
 // merge beats return on one chain from each side, and the command bus runs
 // from the table engine at the west edge through every slot and the hub.
+//
+// Release 1.0 has three match units per lane. The faster grade sets
+// MATCH_UNITS to 4 through the project define GT_MATCH_UNITS of its design
+// file, which also lists the grade's own lane (rtl/mu4/), whose selects are
+// AND-OR on one-hot selects.
+`ifndef GT_MATCH_UNITS
+`define GT_MATCH_UNITS 3
+`endif
 module gandak_trg #(
-    parameter MATCH_UNITS = 3
+    parameter MATCH_UNITS = `GT_MATCH_UNITS
 ) (
     input  wire         core_clk,
     input  wire         axi_clk,

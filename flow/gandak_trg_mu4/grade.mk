@@ -1,0 +1,101 @@
+# Gandak-TRG faster grade: four match units on the updated kit, built by the frozen flow's stage
+# scripts with the grade's settings (flow/gandak_trg_mu4/stage.tcl), in build/gandak_trg_mu4
+
+MU4_JSON := design_mu4.json
+MU4_DIR := build/$(DESIGN)_mu4
+MU4_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(MU4_JSON))
+# Settings of every grade stage: the grade's own, the updated kit's and the frozen design's
+MU4_SETUP := flow/gandak_trg_mu4/setup.tcl flow/gandak_trg_mu4/stage.tcl eco/setup.tcl $(SETUP) $(KIT_FILES)
+
+MU4_SYNTH := $(MU4_DIR)/synth/$(DESIGN).v
+MU4_FLOORPLAN := $(MU4_DIR)/floorplan/floorplan.odb
+MU4_PLACE := $(MU4_DIR)/place/placed.odb
+MU4_CTS := $(MU4_DIR)/cts/cts.odb
+MU4_ROUTE := $(MU4_DIR)/route/route.odb
+MU4_ROUND1 := $(MU4_DIR)/eco/round1.odb
+MU4_ECO := $(MU4_DIR)/eco/eco.odb
+MU4_FINAL := $(MU4_DIR)/final/final.odb
+MU4_GDS := $(MU4_DIR)/final/$(DESIGN).gds
+
+# A grade stage: the frozen stage script STAGE with the grade's settings, log under the stage folder
+define mu4_openroad
+	@mkdir -p $(MU4_DIR)/$(2)
+	@echo "openroad: grade $(1) > $(MU4_DIR)/$(2)/$(1).log"
+	@GRADE_STAGE=$(1) BUILD_DIR=$(MU4_DIR) DESIGN_JSON=$(MU4_JSON) $(3) timeout $(ROUTE_TIMEOUT) \
+	  $(OPENROAD) flow/gandak_trg_mu4/stage.tcl > $(MU4_DIR)/$(2)/$(1)$(4).log 2>&1 || \
+	  { tail -n 30 $(MU4_DIR)/$(2)/$(1)$(4).log; exit 1; }
+endef
+
+.PHONY: mu4-synth mu4-floorplan mu4-place mu4-cts mu4-route mu4-eco mu4-final
+
+mu4-synth: $(MU4_SYNTH)
+
+$(MU4_DIR)/synth/inputs.sha256: $(KIT_VIEWS) FORCE
+	@scripts/stamp.sh $@ $(MU4_JSON) $(MU4_RTL) $(MU4_SETUP) flow/gandak_trg/synth.tcl flow/gandak_trg/abc.script
+
+$(MU4_SYNTH): $(MU4_DIR)/synth/inputs.sha256
+	@echo "yosys: grade synth > $(@D)/yosys.log"
+	@GRADE_STAGE=synth STAGE_DIR=$(@D) BUILD_DIR=$(MU4_DIR) DESIGN_JSON=$(MU4_JSON) \
+	  $(YOSYS) -l $(@D)/yosys.log -c flow/gandak_trg_mu4/stage.tcl > /dev/null || { tail -n 30 $(@D)/yosys.log; exit 1; }
+	@cat $(@D)/cells.txt
+
+mu4-floorplan: $(MU4_FLOORPLAN)
+
+$(MU4_DIR)/floorplan/inputs.sha256: $(MU4_SYNTH) FORCE
+	@scripts/stamp.sh $@ $(MU4_SYNTH) $(MU4_SETUP) $(SDC) flow/gandak_trg/floorplan.tcl flow/gandak_trg/pdn.tcl
+
+$(MU4_FLOORPLAN): $(MU4_DIR)/floorplan/inputs.sha256
+	$(call mu4_openroad,floorplan,floorplan)
+	@grep '^outline:' $(@D)/floorplan.log
+
+mu4-place: $(MU4_PLACE)
+
+$(MU4_DIR)/place/inputs.sha256: $(MU4_FLOORPLAN) FORCE
+	@scripts/stamp.sh $@ $(MU4_FLOORPLAN) $(MU4_SETUP) $(SDC) flow/lib/scan.tcl flow/gandak_trg/place.tcl
+
+$(MU4_PLACE): $(MU4_DIR)/place/inputs.sha256
+	$(call mu4_openroad,place,place)
+	@cat $(@D)/summary.txt
+
+mu4-cts: $(MU4_CTS)
+
+$(MU4_DIR)/cts/inputs.sha256: $(MU4_PLACE) FORCE
+	@scripts/stamp.sh $@ $(MU4_PLACE) $(MU4_SETUP) $(SDC) flow/lib/clock_tree.tcl flow/gandak_trg/clock.tcl
+
+$(MU4_CTS): $(MU4_DIR)/cts/inputs.sha256
+	$(call mu4_openroad,clock,cts)
+	@cat $(@D)/clock_report.txt $(@D)/summary.txt
+
+mu4-route: $(MU4_ROUTE)
+
+$(MU4_DIR)/route/inputs.sha256: $(MU4_CTS) FORCE
+	@scripts/stamp.sh $@ $(MU4_CTS) $(MU4_SETUP) $(SDC) flow/gandak_trg/route.tcl
+
+$(MU4_ROUTE): $(MU4_DIR)/route/inputs.sha256
+	$(call mu4_openroad,route,route)
+	@cat $(@D)/summary.txt
+
+# Repair rounds on the routed and extracted database, as in the frozen flow
+mu4-eco: $(MU4_ECO)
+
+$(MU4_DIR)/eco/inputs.sha256: $(MU4_ROUTE) FORCE
+	@scripts/stamp.sh $@ $(MU4_ROUTE) $(MU4_SETUP) $(SDC) flow/gandak_trg/eco.tcl
+
+$(MU4_ROUND1): $(MU4_DIR)/eco/inputs.sha256
+	$(call mu4_openroad,eco,eco,ECO_FROM=route/route ECO_FROM_SPEF=route/ ECO_TO=eco/round1,_round1)
+	@grep '^eco:' $(MU4_DIR)/eco/eco_round1.log | tail -n 4
+
+$(MU4_ECO): $(MU4_ROUND1)
+	$(call mu4_openroad,eco,eco,ECO_FROM=eco/round1 ECO_FROM_SPEF=eco/round1. ECO_TO=eco/eco,_round2)
+	@grep '^eco:' $(MU4_DIR)/eco/eco_round2.log | tail -n 4
+
+mu4-final: $(MU4_GDS)
+
+$(MU4_DIR)/final/inputs.sha256: $(MU4_ECO) FORCE
+	@scripts/stamp.sh $@ $(MU4_ECO) $(MU4_SETUP) flow/gandak_trg/finish.tcl flow/gandak_trg/layout_image.py
+
+$(MU4_FINAL): $(MU4_DIR)/final/inputs.sha256
+	$(call mu4_openroad,finish,final)
+
+$(MU4_GDS): $(MU4_FINAL)
+	@test -f $@ || { echo "finish.tcl left no $@"; exit 1; }
