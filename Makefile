@@ -101,24 +101,64 @@ include signoff/own_checks.mk
 include tests/cases.mk
 
 # Sign-off
-# The frozen database and the ECO on it are rebuilt from the checkout, then the signoff command
-# and the project's own checks run on each; the target fails if any of them fails.
-SIGNOFF_JOBS ?= 12
-# --record renews runs/signoff.csv, which is then committed.
-SIGNOFF_ARGS ?=
-.PHONY: signoff four-state
+# Release 1.0 (frozen and ECO) and the faster grade are rebuilt from the checkout side by side
+# (three make jobs), and each configuration is judged once its database is built: a --record
+# run, which renews its rows of runs/signoff.csv, then a --release run, since signoff takes the
+# two only in separate runs. Record runs take turns on the file. The project's own checks run
+# after each configuration's runs. SIGNOFF_RUNS="" gives one plain run of each.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_RUNS ?= --record --release
+SIGNOFF_STATUS := build/signoff/status
+
+# Runs signoff on a configuration once for each entry of SIGNOFF_RUNS, and counts the failures.
+define signoff_runs
+	@mkdir -p $(SIGNOFF_STATUS)
+	@failed=0; \
+	for run in $(if $(strip $(SIGNOFF_RUNS)),$(SIGNOFF_RUNS),plain); do \
+	  out=build/signoff/$(1)$$([ $$run = --record ] && echo _record); \
+	  args=$$([ $$run = plain ] || echo $$run); \
+	  echo "signoff run signoff/$(1).toml $$args > $$out.log"; \
+	  if [ "$$run" = --record ]; then lock="flock build/signoff/record.lock"; else lock=; fi; \
+	  $$lock signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $$args --out $$out > $$out.log 2>&1 || failed=$$((failed + 1)); \
+	  tail -n 1 $$out.log; \
+	done; \
+	echo $$failed > $(SIGNOFF_STATUS)/$(1).signoff
+endef
+
+.PHONY: signoff signoff-frozen signoff-eco signoff-mu4 four-state
 four-state:
 	@scripts/four_state.sh rtl
 
-signoff: final eco-final
+signoff-frozen: final
+	$(call signoff_runs,$(DESIGN))
 	@failed=0; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory own-checks OWN_FINAL=$(BUILD_DIR)/final/final.odb || failed=$$((failed + 1)); \
 	scripts/four_state.sh rtl || failed=$$((failed + 1)); \
 	scripts/four_state.sh $(BUILD_DIR)/final/$(DESIGN).v || failed=$$((failed + 1)); \
 	scripts/check_flop_resets.py $(BUILD_DIR)/final/$(DESIGN).v || failed=$$((failed + 1)); \
-	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory own-checks-eco || failed=$$((failed + 1)); \
+	echo $$failed > $(SIGNOFF_STATUS)/$(DESIGN).own
+
+signoff-eco: eco-final
+	$(call signoff_runs,$(DESIGN)_eco)
+	@failed=0; $(MAKE) --no-print-directory own-checks-eco || failed=1; echo $$failed > $(SIGNOFF_STATUS)/$(DESIGN)_eco.own
+
+signoff-mu4: mu4-final
+	$(call signoff_runs,$(DESIGN)_mu4)
+	@failed=0; $(MAKE) --no-print-directory own-checks-mu4 || failed=1; echo $$failed > $(SIGNOFF_STATUS)/$(DESIGN)_mu4.own
+
+signoff:
+	@rm -rf $(SIGNOFF_STATUS)
+	@$(MAKE) --no-print-directory -j3 -k signoff-frozen signoff-eco signoff-mu4 || true
+	@failed=0; \
+	for name in $(DESIGN) $(DESIGN)_eco $(DESIGN)_mu4; do \
+	  for part in signoff own; do \
+	    file=$(SIGNOFF_STATUS)/$$name.$$part; \
+	    count=$$(cat $$file 2>/dev/null || echo 1); \
+	    [ -f $$file ] || echo "signoff: $$name has no $$part result, its build stopped"; \
+	    echo "signoff: $$name $$part, $$count failed"; \
+	    failed=$$((failed + count)); \
+	  done; \
+	done; \
 	echo "signoff: $$failed failed"; \
 	[ $$failed -eq 0 ]
 

@@ -107,10 +107,10 @@ own-checks-eco: $(ECO_FINAL)
 	@failed=0; \
 	scripts/cell_count.py $(OWN_NETLIST) || failed=$$((failed + 1)); \
 	scripts/utilization.tcl $(ECO_FINAL) -max $(OWN_UTILIZATION_MAX) || failed=$$((failed + 1)); \
-	OWN_SETUP=eco/setup.tcl scripts/clock_skew.tcl $(ECO_FINAL) -limit 0.3 || failed=$$((failed + 1)); \
+	OWN_SETUP=eco/setup.tcl OWN_OUT=build/own_checks/eco scripts/clock_skew.tcl $(ECO_FINAL) -limit 0.3 || failed=$$((failed + 1)); \
 	scripts/eco_area.tcl $(FINAL) -after $(ECO_FINAL) -limit 5 || failed=$$((failed + 1)); \
-	scripts/scan_shift.sh $(ECO_FINAL) $(OWN_CHAINS) || failed=$$((failed + 1)); \
-	scripts/four_state.sh $(ECO_DIR)/final/$(DESIGN).v || failed=$$((failed + 1)); \
+	OWN_OUT=build/own_checks/eco scripts/scan_shift.sh $(ECO_FINAL) $(OWN_CHAINS) || failed=$$((failed + 1)); \
+	OWN_OUT=build/own_checks/eco scripts/four_state.sh $(ECO_DIR)/final/$(DESIGN).v || failed=$$((failed + 1)); \
 	scripts/check_flop_resets.py $(ECO_DIR)/final/$(DESIGN).v || failed=$$((failed + 1)); \
 	mkdir -p $(OWN_FAULTS); \
 	echo "fault eco_area_frozen: the frozen database taken as the ECO's, with every banned cell left"; \

@@ -39,6 +39,11 @@ mkdir -p build/ci
 step sources signoff_step build/ci/sources signoff/gandak_trg.toml \
     --only lock,design,bench,mutants,coverage --out build/signoff/ci-sources
 
+step grade_sources signoff_step build/ci/grade_sources signoff/gandak_trg_mu4.toml \
+    --only lock,design,bench --out build/signoff/ci-grade-sources
+
+step grade_four_state env DESIGN_JSON=design_mu4.json OWN_OUT=build/ci/grade scripts/four_state.sh rtl
+
 step eco_lock signoff_step build/ci/eco_lock signoff/gandak_trg_eco.toml \
     --only lock --out build/signoff/ci-eco-lock
 

@@ -5,7 +5,8 @@ OWN_ARGS="$*" timeout 7200 openroad -no_init -no_splash -threads 4 -exit "$0"; s
 # OWN_SETUP names the settings of a database with other kit views (eco/setup.tcl).
 source [expr {[info exists ::env(OWN_SETUP)] ? $::env(OWN_SETUP) : "flow/gandak_trg/setup.tcl"}]
 set name clock_skew
-set out build/own_checks/clock_skew
+# OWN_OUT gives checks that run side by side folders of their own.
+set out [expr {[info exists ::env(OWN_OUT)] ? "$::env(OWN_OUT)/clock_skew" : "build/own_checks/clock_skew"}]
 set corner_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 set corner_rc {slow max typ nom fast min}
 
@@ -121,9 +122,9 @@ if {[catch {
   read_sdc constraints/gandak_trg.func.sdc
 
   # Corner RC
-  # The kit's extraction rules and wire values are nominal. Max and min RC scale them by 11%,
-  # the spread between IHP's corners.
-  set scale [dict get {max 1.11 nom 1.0 min 0.89} $rc]
+  # The kit's extraction rules and wire values are nominal. Max and min RC scale them by 12%,
+  # as sign-off's corners do.
+  set scale [dict get {max 1.12 nom 1.0 min 0.88} $rc]
   set wired 0
   foreach net [$block getNets] {
     if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {

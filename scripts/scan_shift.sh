@@ -7,9 +7,11 @@ cd "$(dirname "$0")/.."
 source="${1:-build/gandak_trg/place/placed.odb}"
 chain_file="${2:-build/gandak_trg/place/scan_chains.txt}"
 name="$(basename "${source%.*}")"
-out="build/own_checks/scan/$name"
+# OWN_OUT gives checks that run side by side folders of their own.
+base="${OWN_OUT:-build/own_checks}/scan"
+out="$base/$name"
 case "$source" in
-    *.v) out="build/own_checks/scan/netlist_$name" ;;
+    *.v) out="$base/netlist_$name" ;;
 esac
 
 fail() {

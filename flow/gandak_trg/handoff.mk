@@ -1,4 +1,4 @@
-# Gandak-TRG hand-off views and reports, of the frozen and of the ECO database
+# Gandak-TRG hand-off views and reports of release 1.0 (frozen and ECO) and of the faster grade
 
 HANDOFF_DIR := build/handoff
 HANDOFF_KIT := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -24,7 +24,15 @@ HANDOFF_ECO_LIB_typ ?= build/kit_update/sg13g2_stdcell_typ_1p20V_25C.lib
 HANDOFF_ECO_LIB_fast ?= build/kit_update/sg13g2_stdcell_fast_1p32V_m40C.lib
 HANDOFF_ECO_RULES ?= build/kit_update/IHP_rcx_patterns.rules
 
-.PHONY: handoff handoff-frozen handoff-eco handoff-views pins-doc pins-check
+# Faster grade, built on the updated kit views
+HANDOFF_MU4_ODB ?= build/gandak_trg_mu4/final/final.odb
+HANDOFF_MU4_GDS ?= build/gandak_trg_mu4/final/gandak_trg.gds
+HANDOFF_MU4_LIB_slow ?= $(HANDOFF_ECO_LIB_slow)
+HANDOFF_MU4_LIB_typ ?= $(HANDOFF_ECO_LIB_typ)
+HANDOFF_MU4_LIB_fast ?= $(HANDOFF_ECO_LIB_fast)
+HANDOFF_MU4_RULES ?= $(HANDOFF_ECO_RULES)
+
+.PHONY: handoff handoff-frozen handoff-eco handoff-mu4 handoff-views pins-doc pins-check
 
 # One database at a time, each in a make of its own with the database's files
 handoff_variables = HANDOFF_NAME=$(1) HANDOFF_ODB=$(HANDOFF_$(2)_ODB) HANDOFF_GDS=$(HANDOFF_$(2)_GDS) \
@@ -34,12 +42,16 @@ handoff_variables = HANDOFF_NAME=$(1) HANDOFF_ODB=$(HANDOFF_$(2)_ODB) HANDOFF_GD
 handoff:
 	@$(MAKE) --no-print-directory handoff-frozen
 	@$(MAKE) --no-print-directory handoff-eco
+	@$(MAKE) --no-print-directory handoff-mu4
 
 handoff-frozen:
 	@$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-views $(call handoff_variables,frozen,FROZEN)
 
 handoff-eco:
 	@$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-views $(call handoff_variables,eco,ECO)
+
+handoff-mu4:
+	@$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-views $(call handoff_variables,mu4,MU4)
 
 ifdef HANDOFF_NAME
 HANDOFF_OUT := $(HANDOFF_DIR)/$(HANDOFF_NAME)
@@ -105,8 +117,8 @@ endif
 
 # Pin orders for the neighbours
 # pins-doc writes the committed files from the frozen database. pins-check writes them again
-# from both databases and fails where either differs. The ECO's files differ from the committed
-# ones only in the first line, which names the database.
+# from the frozen, ECO and grade databases and fails where any differs. The other databases'
+# files differ from the committed ones only in the first line, which names the database.
 PINS_EDGES := north south west
 PINS_COMMITTED ?= doc/pins
 PINS_BUILD := $(HANDOFF_DIR)/pins
@@ -117,16 +129,18 @@ pins-doc: $(HANDOFF_FROZEN_ODB)
 	  { tail -n 30 $(PINS_BUILD)/pins_doc.log; exit 1; }
 	@grep '^pins:' $(PINS_BUILD)/pins_doc.log
 
-pins-check: $(HANDOFF_FROZEN_ODB) $(HANDOFF_ECO_ODB)
-	@rm -rf $(PINS_BUILD)/frozen $(PINS_BUILD)/eco
+PINS_DATABASES ?= frozen eco mu4
+
+pins-check: $(foreach name,$(PINS_DATABASES),$(HANDOFF_$(shell echo $(name) | tr a-z A-Z)_ODB))
+	@rm -rf $(addprefix $(PINS_BUILD)/,$(PINS_DATABASES))
 	@mkdir -p $(PINS_BUILD)
-	@for name in frozen eco; do \
-	  database=$$([ $$name = frozen ] && echo $(HANDOFF_FROZEN_ODB) || echo $(HANDOFF_ECO_ODB)); \
+	@for name in $(PINS_DATABASES); do \
+	  database=$$(case $$name in frozen) echo $(HANDOFF_FROZEN_ODB);; eco) echo $(HANDOFF_ECO_ODB);; mu4) echo $(HANDOFF_MU4_ODB);; esac); \
 	  PINS_DB=$$database PINS_DIR=$(PINS_BUILD)/$$name $(OPENROAD) scripts/pin_order.tcl > $(PINS_BUILD)/$$name.log 2>&1 || \
 	    { tail -n 30 $(PINS_BUILD)/$$name.log; echo "FAIL pins-check: no pin order from $$database"; exit 1; }; \
 	done
 	@failed=0; \
-	for name in frozen eco; do \
+	for name in $(PINS_DATABASES); do \
 	  edges=$$(cd $(PINS_BUILD)/$$name && ls *.txt | sed 's/\.txt$$//' | sort | tr '\n' ' '); \
 	  if [ "$$edges" != "$$(echo $(PINS_EDGES) | tr ' ' '\n' | sort | tr '\n' ' ')" ]; then \
 	    echo "FAIL pins-check: the $$name database has pins on the edges $$edges"; failed=$$((failed + 1)); \
@@ -143,5 +157,5 @@ pins-check: $(HANDOFF_FROZEN_ODB) $(HANDOFF_ECO_ODB)
 	    fi; \
 	  done; \
 	done; \
-	[ $$failed -eq 0 ] && echo "PASS pins-check: $(PINS_EDGES) of both databases match $(PINS_COMMITTED)"; \
+	[ $$failed -eq 0 ] && echo "PASS pins-check: $(PINS_EDGES) of the databases $(PINS_DATABASES) match $(PINS_COMMITTED)"; \
 	[ $$failed -eq 0 ]

@@ -99,3 +99,29 @@ $(MU4_FINAL): $(MU4_DIR)/final/inputs.sha256
 
 $(MU4_GDS): $(MU4_FINAL)
 	@test -f $@ || { echo "finish.tcl left no $@"; exit 1; }
+
+# Project checks on the grade's netlists and final database
+# The planned size is the grade's first synthesis on the updated kit, as the specification
+# gives it: 49,352 standard cells, of which 7,359 are ABC's buffers that the floorplan removes.
+MU4_PLANNED_CELLS := 49352
+MU4_OWN_OUT := build/own_checks/mu4
+
+.PHONY: own-checks-mu4
+own-checks-mu4: $(MU4_GDS)
+	@failed=0; \
+	scripts/banned_cells.py $(MU4_SYNTH) $(MU4_DIR)/final/$(DESIGN).v $(MU4_FINAL) || failed=$$((failed + 1)); \
+	scripts/cell_count.py $(MU4_SYNTH) --target $(MU4_PLANNED_CELLS) || failed=$$((failed + 1)); \
+	scripts/utilization.tcl $(MU4_FINAL) -max $(OWN_UTILIZATION_MAX) || failed=$$((failed + 1)); \
+	OWN_SETUP=flow/gandak_trg_mu4/setup.tcl OWN_OUT=$(MU4_OWN_OUT) scripts/clock_skew.tcl $(MU4_FINAL) -limit 0.3 || \
+	  failed=$$((failed + 1)); \
+	OWN_OUT=$(MU4_OWN_OUT) scripts/scan_shift.sh $(MU4_FINAL) $(MU4_DIR)/place/scan_chains.txt || failed=$$((failed + 1)); \
+	DESIGN_JSON=$(MU4_JSON) OWN_OUT=$(MU4_OWN_OUT) scripts/four_state.sh rtl || failed=$$((failed + 1)); \
+	OWN_OUT=$(MU4_OWN_OUT) scripts/four_state.sh $(MU4_DIR)/final/$(DESIGN).v || failed=$$((failed + 1)); \
+	scripts/check_flop_resets.py $(MU4_DIR)/final/$(DESIGN).v || failed=$$((failed + 1)); \
+	mkdir -p $(MU4_OWN_OUT); \
+	echo "fault banned_cells_frozen: release 1.0's frozen netlist, with its mux4, delay and buf_1 cells"; \
+	if scripts/banned_cells.py $(SYNTH) > $(MU4_OWN_OUT)/banned_cells_frozen.log 2>&1; then \
+	    echo "  the check passed"; failed=$$((failed + 1)); \
+	else grep '^FAIL' $(MU4_OWN_OUT)/banned_cells_frozen.log | sed 's/^/  /'; fi; \
+	echo "own checks on the grade's database: $$failed failed"; \
+	[ $$failed -eq 0 ]
