@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it: normal events, limits and errors, resets
 and mode changes, and the budgets. A second pass over the plan and the
-requirements added cases S1 to S5. Each row gives the case that failed, the
+requirements added cases S1 to S5, and the review of the faster grade's plan
+(four match units on the updated kit) added R11 to R15. Each row gives the case that failed, the
 fix now in the specification, and the testbench run (``+test=NAME``) or flow
 run that covers it.
 
@@ -91,3 +92,28 @@ run that covers it.
      - medium
      - No RTL change, since the merge must empty the buffers before the next sweep (R1). The stated event time covers the sustained physics-like workload, and the specification gives the event time against the survivor count, the busy-event figures and the ``trk_ready`` stretches that the tracker concentrator must absorb.
      - ``busy`` (``busy8_event_cycles``, ``busy16_event_cycles`` and their ``trk_ready`` figures), ``workload`` (``event_cycles``)
+   * - R11
+     - The grade reused release 1.0's synthesis, whose mux4 cover and map instantiate ``sg13g2_mux4_1`` directly past dont_use, and the locked limits hold no banned cell.
+     - high
+     - The grade's synthesis has no mux4 cover or map, and ``scripts/banned_cells.py`` finds none of the five banned cells in its synthesized and final netlists and its final database.
+     - ``make own-checks-mu4``, which also runs the check on release 1.0's frozen netlist and must see it fail (2,936 mux4 and 1,676 buf_1)
+   * - R12
+     - Four units with AND-OR selects come to about 40,300 cells, over the cell count check's 38,400 (32,000 and 20%).
+     - medium
+     - The lane decodes each plane's group field once for its four units and the buffers' read index once for both buffers. The grade's first synthesis on the updated kit sets its planned size, with the count per unit and the kit update as the reason. Nothing is padded or cut.
+     - grade synthesis (``make mu4-synth``) and ``scripts/unit_cells.tcl``, in the specification's faster-grade section
+   * - R13
+     - Shared RTL rewritten for one-hot selects moves release 1.0's frozen netlist, so the ECO no longer finds its 2,936 mux4 and the record comparison fails. A floorplan derived from cell area grows the die past the goal and moves the pins.
+     - high
+     - The top takes ``MATCH_UNITS`` from a project define whose default is 3, and the grade's lane, match unit and buffer are files of its own (``rtl/mu4/``). The grade's floorplan takes release 1.0's core as fixed numbers.
+     - release 1.0's synthesized netlist rebuilt at the grade's commit against ``release1``'s MD5, and ``make pins-check`` on the grade's database
+   * - R14
+     - The flow's own extraction and clock check stayed on the kit's original rules with 11% corner scaling, so the ECO's rounds saw wires 10% light (66 slew misses, an SRAM clock lead of 1.033 ns and a fast hold of 6 ps read as 22 ps).
+     - high
+     - Every grade stage takes the updated Liberty and rules, the route stage and the clock check scale corners by 12% as sign-off does, and hold is repaired to 30 ps with ``buf_2`` and larger, no delay cell.
+     - the grade's repair-round figures beside sign-off's (``runs/faster_grade.rst``)
+   * - R15
+     - With one road a cycle, eight full towers take 781 cycles and sixteen take 997, and the workload's 600 holds only up to about 51 survivors per event.
+     - medium
+     - The specification and the integration notes give the busy-event times and the ``trk_ready`` stretches for the concentrator.
+     - ``busy`` on the grade (``busy8_event_cycles``, ``busy16_event_cycles`` and their ``trk_ready`` figures)

@@ -708,3 +708,126 @@ later, since the buffer's size moves it by 20 ps at most.
 
 Pins, pin order, outline, macros and clock trees stay as they were, and the
 standard-cell area may grow by 5% at most.
+
+Faster grade
+------------
+
+The faster grade carries four match units per lane, so a lane checks one road
+a cycle and an event takes ``(512 + 9) + max(34, S + 28)`` cycles. It is a
+drop-in for release 1.0: the same top ``gandak_trg``, ports, clocks, modes,
+SDC, pin order on the north, south and west edges, SRAM rows and die. It is
+built on the updated kit from synthesis on, not by ECO, so no banned cell is
+ever placed.
+
+Both grades share one source. The top takes ``MATCH_UNITS`` from the project
+define ``GT_MATCH_UNITS``, 3 unless the design file sets it, and the grade's
+design file (``design_mu4.json``) sets 4 and lists the grade's own lane,
+match unit and survivor buffer from ``rtl/mu4/`` in place of release 1.0's.
+We kept those three files apart because any edit to release 1.0's buffer, even
+a comment line, reorders what Yosys hands to ABC and moves the frozen netlist.
+With the shared files as they are, release 1.0's synthesized netlist is
+byte-identical to that of ``release1``.
+
+Selects
+~~~~~~~
+
+The grade's selects are AND-OR on one-hot lines, since the kit update bans the
+four-input multiplexer that release 1.0's selects are mapped onto.
+
+* Group selects. Each plane's 4-bit group field of the read register is
+  decoded once per lane into 16 one-hot lines, which all four match units
+  share. A unit's select for a plane is then the NOR of the 16 ANDs of the
+  lines with the tower-view's hit bits, and the vote follows as before. The
+  decode adds one gate level ahead of the select and four units' loads on the
+  read register, inside the cycle that the vote register closes.
+* Read selects. Both survivor buffers of a lane are read at the merge index,
+  so the lane decodes it once into 28 one-hot lines and each buffer ANDs its
+  entries with them and ORs the results.
+
+The read register is not replicated per unit pair, because placed timing
+did not ask for it.
+
+Cell count
+~~~~~~~~~~
+
+The grade's first synthesis on the updated kit sets its planned size. The
+kit update is the reason it is above the 32,000 cells of the mission: without
+mux4 the selects are built from two-input gates, and ABC buffers the one-hot
+lines and the tower-views that now reach four units in every lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synthesized netlist
+     - Standard cells
+     - Logic cells
+     - Flops
+     - ABC buffers
+     - Area after buffer removal
+   * - release 1.0, three units, mux4 selects
+     - 34,898
+     - 33,043
+     - 13,337
+     - 1,853
+     - 1,113,417 um2
+   * - faster grade, four units, one-hot selects
+     - 49,352
+     - 41,991
+     - 13,329
+     - 7,359
+     - 1,105,826 um2
+
+Logic cells leave out buffers and tie cells, and the areas count the flops as
+their scan twins. The floorplan removes ABC's buffers and the placement buffers
+again against real wire loads. The project's cell count holds the grade's
+synthesized netlist to 49,352 standard cells within 20%. The count per unit
+comes from a synthesis of the same RTL that keeps the hierarchy, and is given
+below.
+
+Outline
+~~~~~~~
+
+The grade takes release 1.0's core as fixed numbers (4,725.12 x 945.00 um in a
+die of 4,734.72 x 960.12 um), so the pins and SRAM rows fall where they do in
+release 1.0. The standard cells take less area than release 1.0's, because an
+AND-OR select of two-input gates is smaller than the mux4 tree it replaces, so
+the starting utilization is 51.7% (release 1.0: 51.8%).
+
+Event time
+~~~~~~~~~~
+
+The bench reads four units from the identification register, so the locked
+event-time goal holds the workload to 600 cycles. The grade's ``workload`` and
+``busy`` runs give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Events
+     - Survivors per event
+     - Event time
+     - Time per event
+     - ``trk_ready`` at 0
+     - Longest stretch at 0
+   * - workload, physics-like
+     - 20.6
+     - 570 cycles
+     - 4.8 us
+     - 94.4% of cycles
+     - 555 cycles (4.7 us)
+   * - 8 towers at 28
+     - 232
+     - 781 cycles
+     - 6.6 us
+     - 95.9% of cycles
+     - 771 cycles (6.5 us)
+   * - 16 towers at 28
+     - 448
+     - 997 cycles
+     - 8.4 us
+     - 96.8% of cycles
+     - 965 cycles (8.1 us)
+
+Busy events stay longer than 600 cycles, since the merge rereads each kept
+road from the single-port SRAM that the sweep now reads in every cycle. The
+workload's 600 cycles hold up to 51 survivors per event.

@@ -125,3 +125,11 @@ own-checks-mu4: $(MU4_GDS)
 	else grep '^FAIL' $(MU4_OWN_OUT)/banned_cells_frozen.log | sed 's/^/  /'; fi; \
 	echo "own checks on the grade's database: $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Standard cells per design unit of both grades, from a synthesis that keeps the hierarchy
+.PHONY: unit-cells
+unit-cells: $(KIT_VIEWS)
+	@DESIGN_JSON=design.json UNIT_OUT=build/unit_cells/frozen $(YOSYS) -l build/unit_cells/frozen.log -c scripts/unit_cells.tcl
+	@DESIGN_JSON=$(MU4_JSON) UNIT_OUT=build/unit_cells/mu4 UNIT_LIBERTY=$(KIT_UPDATE)/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  $(YOSYS) -l build/unit_cells/mu4.log -c scripts/unit_cells.tcl
+	@paste -d '\n' /dev/null build/unit_cells/frozen/unit_cells.txt build/unit_cells/mu4/unit_cells.txt | grep -v '^$$'
