@@ -780,9 +780,60 @@ lines and the tower-views that now reach four units in every lane.
 Logic cells leave out buffers and tie cells, and the areas count the flops as
 their scan twins. The floorplan removes ABC's buffers and the placement buffers
 again against real wire loads. The project's cell count holds the grade's
-synthesized netlist to 49,352 standard cells within 20%. The count per unit
-comes from a synthesis of the same RTL that keeps the hierarchy, and is given
-below.
+synthesized netlist to 49,352 standard cells within 20%.
+
+The count per unit comes from a synthesis of the same RTL that keeps the
+hierarchy (``make unit-cells``). It can't merge or drop logic across units, so
+its totals are higher than the flat netlists' (38,582 and 49,488 logic cells),
+but it shows where the grade's cells go. Logic cells per instance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Release 1.0
+     - Faster grade
+     - Grade, all instances
+   * - survivor buffer
+     - 16
+     - 948
+     - 1,265
+     - 20,240
+   * - lane, without its units and buffers
+     - 8
+     - 922
+     - 1,034 to 1,044
+     - 8,301
+   * - match unit
+     - 24 and 32
+     - 46
+     - 188
+     - 6,016
+   * - slot (bitmap rows and bus registers)
+     - 4
+     - 1,596 to 1,601
+     - 1,596 to 1,601
+     - 6,394
+   * - line fit
+     - 1
+     - 3,019
+     - 3,019
+     - 3,019
+   * - register file, decision, table engine, capture, map buffer, AXI, sequencer, top
+     - 1 each
+     - 5,022
+     - 5,016
+     - 5,016
+   * - clock gates and reset synchronizers
+     - 490
+     - 502
+     - 502
+     - 502
+
+The one-hot read select adds about 320 cells to each survivor buffer, the four
+units' AND-OR selects about 140 to each unit (release 1.0's 46 include its
+mux4 trees), and the shared decoders about 120 to each lane.
 
 Outline
 ~~~~~~~

@@ -60,7 +60,9 @@ Replacement
 
 The replacement alone left the standard-cell area where it was (1,338,341 um2 against
 1,338,490 um2). Legalizing moved the new cells by 0.4 um on average and 16.2 um at most. Setup gained
-0.32 ns, because the hold delay cells that are now gone also sat on the worst setup paths.
+0.32 ns, because the worst setup path (a lane's vote register into a survivor buffer's dropped
+counter) runs through six drive-1 fanout buffers, which are now ``sg13g2_buf_2``. No delay cell
+sat on it, as the excerpt in ``runs/worst_paths.rst`` shows.
 Hold missed by 0.11 ns on the paths that had lost their delay cells, mostly scan paths into
 ``SCD``. Of the 364 load misses, 298 were fanout buffers on the select nets: each select net now
 feeds four decoder inputs for every select pair that it is part of, instead of one mux4 pin,

@@ -1,0 +1,381 @@
+Worst paths of the signed-off databases
+=======================================
+
+Gandak-TRG's worst setup path at the slow corner and worst hold path at the fast corner are
+given here for each signed-off database, in the functional and the scan shift mode. They are
+cut from sign-off's timing reports of the named run (``setup.rpt`` and ``hold.rpt`` of each
+mode and corner) by ``scripts/path_excerpt.py build/signoff/NAME``. The script takes the worst
+path of all path groups, holds its slack against the worst slack that sign-off wrote for the
+same run, and prints the report's lines of that path with the clock tree buffers and, on a long
+path, the middle of the data path left out. A report that is missing, empty, cut short or holds
+a line that the script cannot read makes it exit with status 1 and write nothing, as on copies
+of the frozen run's timing folder with one report emptied, cut short, given a stray line, or
+stripped of its ``core_clk`` group:
+
+.. code-block:: text
+
+   FAIL path_excerpt: damaged/empty/timing/func/fast_1p32V_m40C/hold.rpt: empty
+   FAIL path_excerpt: damaged/truncated/timing/func/slow_1p08V_125C/setup.rpt: the report ends where 'data required time' should follow
+   FAIL path_excerpt: damaged/stray/timing/func/slow_1p08V_125C/setup.rpt: line 300: not a path row: 'Warning: something the reader does not know'
+   FAIL path_excerpt: damaged/sta_mismatch/timing/func/slow_1p08V_125C/setup.rpt: worst slack 2.5056 differs from sta.tsv's 0.599814
+
+Release 1.0, frozen database
+----------------------------
+
+The excerpts come from the ``--release`` run of ``signoff/gandak_trg.toml`` in ``release1``
+(commit 81f9a12, ``release_1.0.rst``), whose output the release clone keeps as
+``build/signoff/release_frozen``.
+
+The worst setup path runs in slot 0's second lane, from the road-valid flop of the vote
+register into the dropped counter of survivor buffer a, where the write strobe leaves a
+``sg13g2_nor2_1`` at 0.63 ns slew and is spread by six ``sg13g2_buf_1`` fanout buffers ahead of
+the kept and lost arithmetic and the saturating add. The worst hold path of both modes is bit
+69 of the tracker broadcast, from hit capture's east output register to slot 2's copy through
+one buffer, because slot 2's ungated clock arrives 0.35 ns after the launch clock. In the shift
+mode the worst setup path is the core reset pin under the shift constraints' 30 ns bound, since
+the 25 MHz shift clock leaves the logic more than 25 ns.
+
+.. written by scripts/path_excerpt.py from build/signoff/release_frozen
+
+func setup at slow_1p08V_125C
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From ``u_slot0.u_lane_second.vote_road_valid_reg`` (core_clk) to
+``u_slot0.u_lane_second.dropped_a[6]_reg`` (core_clk), path group ``core_clk``: data arrival
+11.2722 ns, required 11.8721 ns, slack 0.5998 ns (MET).
+
+.. code-block:: text
+
+   Fanout       Cap      Slew     Delay      Time   Description
+   -------------------------------------------------------------------------------------
+                                 0.0000    0.0000   clock core_clk (rise edge)
+                                 0.0000    0.0000   clock source latency
+                                                    ... 31 clock network lines ...
+                       0.0510    0.0022    4.0815 ^ u_slot0.u_lane_second.vote_road_valid_reg/CLK (sg13g2_sdfrbpq_1)
+        4   20.8444    0.1566    0.4147    4.4962 ^ u_slot0.u_lane_second.vote_road_valid_reg/Q (sg13g2_sdfrbpq_1)
+        2   12.3655    0.1491    0.1919    4.6881 v _27681_/Y (sg13g2_nand2_1)
+        3   48.0546    0.6269    0.5680    5.2561 ^ _27682_/Y (sg13g2_nor2_1)
+        5   34.3470    0.2282    0.4321    5.6881 ^ fanout739/X (sg13g2_buf_1)
+        4   35.9097    0.2356    0.3366    6.0247 ^ fanout738/X (sg13g2_buf_1)
+        5   21.4161    0.1484    0.2711    6.2959 ^ fanout737/X (sg13g2_buf_1)
+        2    7.6954    0.0699    0.1092    6.4051 v _33172_/Y (sg13g2_inv_1)
+        4   25.1863    0.1852    0.1755    6.5806 ^ _33176_/Y (sg13g2_nand2_1)
+        8   63.8465    0.4090    0.4489    7.0294 ^ fanout265/X (sg13g2_buf_1)
+                                                    ... 5 data path lines ...
+        2   54.2184    0.1244    0.4120    9.1697 ^ wire7588/X (sg13g2_buf_4)
+        2    9.8623    0.1739    0.2155    9.3853 ^ _33206_/Y (sg13g2_xnor2_1)
+        3   18.5154    0.2153    0.2728    9.6581 v _33210_/Y (sg13g2_a21oi_1)
+        2   16.8137    0.3838    0.4004   10.0584 ^ _33211_/Y (sg13g2_nor3_1)
+        3   14.9549    0.2257    0.3853   10.4438 ^ _33212_/Y (sg13g2_nor2b_1)
+        2   13.9589    0.2439    0.2963   10.7400 v _33214_/Y (sg13g2_nand3_1)
+        8   40.4858    0.2157    0.3363   11.0764 v fanout7/X (sg13g2_buf_1)
+        1    4.0324    0.1230    0.1957   11.2721 ^ _33225_/Y (sg13g2_a21oi_1)
+                       0.1230    0.0002   11.2722 ^ u_slot0.u_lane_second.dropped_a[6]_reg/D (sg13g2_sdfrbpq_1)
+                                          11.2722   data arrival time
+
+                                 8.4210    8.4210   clock core_clk (rise edge)
+                                 0.0000    8.4210   clock source latency
+                                                    ... 31 clock network lines ...
+                       0.0539    0.0016   12.1427 ^ u_slot0.u_lane_second.dropped_a[6]_reg/CLK (sg13g2_sdfrbpq_1)
+                                -0.2500   11.8927   clock uncertainty
+                                 0.3263   12.2190   clock reconvergence pessimism
+                                -0.3470   11.8721   library setup time
+                                          11.8721   data required time
+   -------------------------------------------------------------------------------------
+                                          11.8721   data required time
+                                         -11.2722   data arrival time
+   -------------------------------------------------------------------------------------
+                                           0.5998   slack (MET)
+
+func hold at fast_1p32V_m40C
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From ``east_beat_data[69]_reg`` (core_clk) to ``slot2_beat_data[69]_reg`` (core_clk), path
+group ``core_clk``: data arrival 1.6921 ns, required 1.6681 ns, slack 0.0240 ns (MET).
+
+.. code-block:: text
+
+   Fanout       Cap      Slew     Delay      Time   Description
+   -------------------------------------------------------------------------------------
+                                 0.0000    0.0000   clock core_clk (rise edge)
+                                 0.0000    0.0000   clock source latency
+                                                    ... 23 clock network lines ...
+        2   44.9210    0.1215    0.1313    1.2517 ^ u_hit_capture.u_gate_east.u_gate/GCLK (sg13g2_slgcp_1)
+                                                    ... 2 clock network lines ...
+                       0.0202    0.0012    1.4208 ^ east_beat_data[69]_reg/CLK (sg13g2_sdfrbpq_1)
+        2   31.7668    0.0752    0.1704    1.5913 v east_beat_data[69]_reg/Q (sg13g2_sdfrbpq_1)
+        2   67.5408    0.0486    0.0899    1.6811 v wire9959/X (sg13g2_buf_4)
+                       0.0533    0.0109    1.6921 v slot2_beat_data[69]_reg/D (sg13g2_sdfrbpq_1)
+                                           1.6921   data arrival time
+
+                                 0.0000    0.0000   clock core_clk (rise edge)
+                                 0.0000    0.0000   clock source latency
+                                                    ... 31 clock network lines ...
+                       0.0222    0.0021    1.7689 ^ slot2_beat_data[69]_reg/CLK (sg13g2_sdfrbpq_1)
+                                 0.0500    1.8189   clock uncertainty
+                                -0.0493    1.7696   clock reconvergence pessimism
+                                -0.1015    1.6681   library hold time
+                                           1.6681   data required time
+   -------------------------------------------------------------------------------------
+                                           1.6681   data required time
+                                          -1.6921   data arrival time
+   -------------------------------------------------------------------------------------
+                                           0.0240   slack (MET)
+
+shift setup at slow_1p08V_125C
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From ``core_rst_n`` (core_clk) to ``core_reset_slot3_reg`` (core_clk), path group ``path
+delay``: data arrival 16.7126 ns, required 29.6384 ns, slack 12.9258 ns (MET).
+
+.. code-block:: text
+
+   Fanout       Cap      Slew     Delay      Time   Description
+   -------------------------------------------------------------------------------------
+                                                    ... 31 clock network lines ...
+                       0.0491    0.0020    3.8639 ^ slot2_rsp_data[39]_reg/CLK (sg13g2_sdfrbpq_1)
+                                10.0000   13.8639 v input external delay
+        1   65.5532    0.1059    0.0806   13.9445 v core_rst_n (in)
+        1   52.5540    0.0899    0.2003   14.1448 v wire10682/X (sg13g2_buf_4)
+        1   42.9528    0.1292    0.2369   14.3817 v wire10681/X (sg13g2_buf_2)
+        1   53.4291    0.0915    0.2200   14.6017 v wire10680/X (sg13g2_buf_4)
+        1   81.2376    0.0758    0.1878   14.7895 v wire10679/X (sg13g2_buf_8)
+        2   59.6776    0.0607    0.1817   14.9712 v wire10678/X (sg13g2_buf_8)
+        2   55.2599    0.3805    0.3707   15.3418 ^ _20647_/Y (sg13g2_a21oi_2)
+        1   46.4776    0.1072    0.3521   15.6939 ^ wire9430/X (sg13g2_buf_4)
+        1   26.5963    0.0436    0.1632   15.8572 ^ wire849/X (sg13g2_buf_8)
+        2  105.3543    0.1815    0.2556   16.1128 ^ wire8073/X (sg13g2_buf_4)
+        1   55.1014    0.1122    0.2993   16.4121 ^ wire8072/X (sg13g2_buf_4)
+        2   85.3901    0.1584    0.2823   16.6944 ^ wire8071/X (sg13g2_buf_4)
+                       0.1613    0.0182   16.7126 ^ core_reset_slot3_reg/D (sg13g2_sdfrbpq_1)
+                                          16.7126   data arrival time
+
+                                30.0000   30.0000   max_delay
+                                -0.3616   29.6384   library setup time
+                                          29.6384   data required time
+   -------------------------------------------------------------------------------------
+                                          29.6384   data required time
+                                         -16.7126   data arrival time
+   -------------------------------------------------------------------------------------
+                                          12.9258   slack (MET)
+
+shift hold at fast_1p32V_m40C
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From ``east_beat_data[69]_reg`` (core_clk) to ``slot2_beat_data[69]_reg`` (core_clk), path
+group ``core_clk``: data arrival 1.6921 ns, required 1.6681 ns, slack 0.0239 ns (MET).
+
+.. code-block:: text
+
+   Fanout       Cap      Slew     Delay      Time   Description
+   -------------------------------------------------------------------------------------
+                                 0.0000    0.0000   clock core_clk (rise edge)
+                                 0.0000    0.0000   clock source latency
+                                                    ... 23 clock network lines ...
+        2   44.9210    0.1215    0.1313    1.2517 ^ u_hit_capture.u_gate_east.u_gate/GCLK (sg13g2_slgcp_1)
+                                                    ... 2 clock network lines ...
+                       0.0202    0.0012    1.4208 ^ east_beat_data[69]_reg/CLK (sg13g2_sdfrbpq_1)
+        2   31.7668    0.0752    0.1704    1.5913 v east_beat_data[69]_reg/Q (sg13g2_sdfrbpq_1)
+        2   67.5408    0.0486    0.0899    1.6811 v wire9959/X (sg13g2_buf_4)
+                       0.0533    0.0109    1.6921 v slot2_beat_data[69]_reg/D (sg13g2_sdfrbpq_1)
+                                           1.6921   data arrival time
+
+                                 0.0000    0.0000   clock core_clk (rise edge)
+                                 0.0000    0.0000   clock source latency
+                                                    ... 31 clock network lines ...
+                       0.0222    0.0021    1.7689 ^ slot2_beat_data[69]_reg/CLK (sg13g2_sdfrbpq_1)
+                                 0.0500    1.8189   clock uncertainty
+                                -0.0493    1.7696   clock reconvergence pessimism
+                                -0.1015    1.6681   library hold time
+                                           1.6681   data required time
+   -------------------------------------------------------------------------------------
+                                           1.6681   data required time
+                                          -1.6921   data arrival time
+   -------------------------------------------------------------------------------------
+                                           0.0239   slack (MET)
+
+Release 1.0, ECO database
+-------------------------
+
+The excerpts come from the ``--release`` run of ``signoff/gandak_trg_eco.toml`` in
+``release1``, with the updated kit corners (``late_kit_update.rst``), whose output the release
+clone keeps as ``build/signoff/release_eco``.
+
+The worst setup path is the frozen one with 0.32 ns more slack, because the ECO resized its six
+fanout buffers from ``sg13g2_buf_1`` to ``sg13g2_buf_2``, which takes 0.39 ns off them, and the
+raised wire capacitance gives 0.08 ns of that back on the rest of the path. The worst hold path
+of both modes moved to slot 1's hit bitmap, where ``u_hit_capture.west_beat_data[61]_reg``
+drives ``u_slot1.g_row[3].hits[61]_reg`` with no cell in between and the capture clock arrives
+through the row's clock gate 0.25 ns after the launch clock, which leaves 6 ps. The shift
+mode's worst setup path is again the core reset pin, with 0.41 ns less slack than in the frozen
+database.
+
+.. written by scripts/path_excerpt.py from build/signoff/release_eco
+
+func setup at slow_1p08V_125C
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From ``u_slot0.u_lane_second.vote_road_valid_reg`` (core_clk) to
+``u_slot0.u_lane_second.dropped_a[6]_reg`` (core_clk), path group ``core_clk``: data arrival
+11.0518 ns, required 11.9736 ns, slack 0.9218 ns (MET).
+
+.. code-block:: text
+
+   Fanout       Cap      Slew     Delay      Time   Description
+   -------------------------------------------------------------------------------------
+                                 0.0000    0.0000   clock core_clk (rise edge)
+                                 0.0000    0.0000   clock source latency
+                                                    ... 31 clock network lines ...
+                       0.0522    0.0023    4.1759 ^ u_slot0.u_lane_second.vote_road_valid_reg/CLK (sg13g2_sdfrbpq_1)
+        4   21.7334    0.1621    0.4204    4.5962 ^ u_slot0.u_lane_second.vote_road_valid_reg/Q (sg13g2_sdfrbpq_1)
+        2   13.2082    0.1576    0.2015    4.7977 v _27681_/Y (sg13g2_nand2_1)
+        3   52.5039    0.6827    0.6143    5.4120 ^ _27682_/Y (sg13g2_nor2_1)
+        5   35.0753    0.1416    0.4091    5.8212 ^ fanout739/X (sg13g2_buf_2)
+        4   38.0349    0.1347    0.2501    6.0712 ^ fanout738/X (sg13g2_buf_2)
+        5   23.4466    0.0910    0.2090    6.2802 ^ fanout737/X (sg13g2_buf_2)
+        2    8.2973    0.0619    0.0937    6.3739 v _33172_/Y (sg13g2_inv_1)
+        4   22.5766    0.1811    0.1588    6.5327 ^ _33176_/Y (sg13g2_nand2_1)
+        8   73.1531    0.2390    0.3472    6.8799 ^ fanout265/X (sg13g2_buf_2)
+                                                    ... 5 data path lines ...
+        2   60.5626    0.1354    0.4362    8.9368 ^ wire7588/X (sg13g2_buf_4)
+        2   10.0848    0.1779    0.2232    9.1600 ^ _33206_/Y (sg13g2_xnor2_1)
+        3   19.7985    0.2278    0.2854    9.4454 v _33210_/Y (sg13g2_a21oi_1)
+        2   19.0964    0.4268    0.4411    9.8866 ^ _33211_/Y (sg13g2_nor3_1)
+        3   16.3642    0.2443    0.4086   10.2951 ^ _33212_/Y (sg13g2_nor2b_1)
+        2   12.9542    0.2344    0.2911   10.5862 v _33214_/Y (sg13g2_nand3_1)
+        8   44.4847    0.1360    0.2938   10.8801 v fanout7/X (sg13g2_buf_2)
+        1    4.2274    0.1079    0.1716   11.0516 ^ _33225_/Y (sg13g2_a21oi_1)
+                       0.1079    0.0002   11.0518 ^ u_slot0.u_lane_second.dropped_a[6]_reg/D (sg13g2_sdfrbpq_1)
+                                          11.0518   data arrival time
+
+                                 8.4210    8.4210   clock core_clk (rise edge)
+                                 0.0000    8.4210   clock source latency
+                                                    ... 31 clock network lines ...
+                       0.0551    0.0017   12.2311 ^ u_slot0.u_lane_second.dropped_a[6]_reg/CLK (sg13g2_sdfrbpq_1)
+                                -0.2500   11.9811   clock uncertainty
+                                 0.3340   12.3151   clock reconvergence pessimism
+                                -0.3415   11.9736   library setup time
+                                          11.9736   data required time
+   -------------------------------------------------------------------------------------
+                                          11.9736   data required time
+                                         -11.0518   data arrival time
+   -------------------------------------------------------------------------------------
+                                           0.9218   slack (MET)
+
+func hold at fast_1p32V_m40C
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From ``u_hit_capture.west_beat_data[61]_reg`` (core_clk) to ``u_slot1.g_row[3].hits[61]_reg``
+(core_clk), path group ``core_clk``: data arrival 1.5629 ns, required 1.5570 ns, slack 0.0059
+ns (MET).
+
+.. code-block:: text
+
+   Fanout       Cap      Slew     Delay      Time   Description
+   -------------------------------------------------------------------------------------
+                                 0.0000    0.0000   clock core_clk (rise edge)
+                                 0.0000    0.0000   clock source latency
+                                                    ... 20 clock network lines ...
+        1   60.2927    0.1612    0.1526    1.1637 ^ u_hit_capture.u_gate_west.u_gate/GCLK (sg13g2_slgcp_1)
+                                                    ... 3 clock network lines ...
+                       0.0232    0.0033    1.4053 ^ u_hit_capture.west_beat_data[61]_reg/CLK (sg13g2_sdfrbpq_1)
+        3   21.0897    0.0571    0.1556    1.5610 v u_hit_capture.west_beat_data[61]_reg/Q (sg13g2_sdfrbpq_1)
+                       0.0571    0.0019    1.5629 v u_slot1.g_row[3].hits[61]_reg/D (sg13g2_sdfrbpq_1)
+                                           1.5629   data arrival time
+
+                                 0.0000    0.0000   clock core_clk (rise edge)
+                                 0.0000    0.0000   clock source latency
+                                                    ... 20 clock network lines ...
+        1   63.6733    0.1700    0.1818    1.3824 ^ u_slot1.g_row[3].u_gate.u_gate/GCLK (sg13g2_slgcp_1)
+                                                    ... 3 clock network lines ...
+                       0.0207    0.0019    1.6602 ^ u_slot1.g_row[3].hits[61]_reg/CLK (sg13g2_sdfrbpq_1)
+                                 0.0500    1.7102   clock uncertainty
+                                -0.0507    1.6595   clock reconvergence pessimism
+                                -0.1025    1.5570   library hold time
+                                           1.5570   data required time
+   -------------------------------------------------------------------------------------
+                                           1.5570   data required time
+                                          -1.5629   data arrival time
+   -------------------------------------------------------------------------------------
+                                           0.0059   slack (MET)
+
+shift setup at slow_1p08V_125C
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From ``core_rst_n`` (core_clk) to ``core_reset_slot3_reg`` (core_clk), path group ``path
+delay``: data arrival 17.1177 ns, required 29.6307 ns, slack 12.5130 ns (MET).
+
+.. code-block:: text
+
+   Fanout       Cap      Slew     Delay      Time   Description
+   -------------------------------------------------------------------------------------
+                                                    ... 19 clock network lines ...
+        1   93.3521    0.5894    0.5572    3.2353 ^ u_slot0.g_row[4].u_gate.u_gate/GCLK (sg13g2_slgcp_1)
+                                                    ... 3 clock network lines ...
+                       0.0508    0.0012    3.9776 ^ u_slot0.g_row[4].hits[57]_reg/CLK (sg13g2_sdfrbpq_1)
+                                10.0000   13.9776 v input external delay
+        1   44.0447    0.0764    0.0551   14.0327 v core_rst_n (in)
+        1   65.3839    0.1069    0.1963   14.2289 v wire10682/X (sg13g2_buf_4)
+        1   47.1534    0.1340    0.2584   14.4873 v wire10681/X (sg13g2_buf_2)
+        1   57.4776    0.0970    0.2273   14.7146 v wire10680/X (sg13g2_buf_4)
+        1   87.6651    0.0804    0.1942   14.9087 v wire10679/X (sg13g2_buf_8)
+        2   67.5513    0.0661    0.1896   15.0983 v wire10678/X (sg13g2_buf_8)
+        2   84.2782    0.5621    0.5090   15.6073 ^ _20647_/Y (sg13g2_a21oi_2)
+        1   50.2386    0.1200    0.4210   16.0283 ^ wire9430/X (sg13g2_buf_4)
+        1   29.4887    0.0462    0.1713   16.1996 ^ wire849/X (sg13g2_buf_8)
+        2  115.7505    0.1978    0.2679   16.4675 ^ wire8073/X (sg13g2_buf_4)
+        1   61.5283    0.1226    0.3169   16.7844 ^ wire8072/X (sg13g2_buf_4)
+        2  103.7265    0.1792    0.3104   17.0947 ^ wire8071/X (sg13g2_buf_4)
+                       0.1835    0.0229   17.1177 ^ core_reset_slot3_reg/D (sg13g2_sdfrbpq_1)
+                                          17.1177   data arrival time
+
+                                30.0000   30.0000   max_delay
+                                -0.3693   29.6307   library setup time
+                                          29.6307   data required time
+   -------------------------------------------------------------------------------------
+                                          29.6307   data required time
+                                         -17.1177   data arrival time
+   -------------------------------------------------------------------------------------
+                                          12.5130   slack (MET)
+
+shift hold at fast_1p32V_m40C
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From ``u_hit_capture.west_beat_data[61]_reg`` (core_clk) to ``u_slot1.g_row[3].hits[61]_reg``
+(core_clk), path group ``core_clk``: data arrival 1.5629 ns, required 1.5570 ns, slack 0.0059
+ns (MET).
+
+.. code-block:: text
+
+   Fanout       Cap      Slew     Delay      Time   Description
+   -------------------------------------------------------------------------------------
+                                 0.0000    0.0000   clock core_clk (rise edge)
+                                 0.0000    0.0000   clock source latency
+                                                    ... 20 clock network lines ...
+        1   60.2927    0.1612    0.1526    1.1637 ^ u_hit_capture.u_gate_west.u_gate/GCLK (sg13g2_slgcp_1)
+                                                    ... 3 clock network lines ...
+                       0.0232    0.0033    1.4053 ^ u_hit_capture.west_beat_data[61]_reg/CLK (sg13g2_sdfrbpq_1)
+        3   21.0897    0.0571    0.1556    1.5610 v u_hit_capture.west_beat_data[61]_reg/Q (sg13g2_sdfrbpq_1)
+                       0.0571    0.0019    1.5629 v u_slot1.g_row[3].hits[61]_reg/D (sg13g2_sdfrbpq_1)
+                                           1.5629   data arrival time
+
+                                 0.0000    0.0000   clock core_clk (rise edge)
+                                 0.0000    0.0000   clock source latency
+                                                    ... 20 clock network lines ...
+        1   63.6733    0.1700    0.1818    1.3824 ^ u_slot1.g_row[3].u_gate.u_gate/GCLK (sg13g2_slgcp_1)
+                                                    ... 3 clock network lines ...
+                       0.0207    0.0019    1.6602 ^ u_slot1.g_row[3].hits[61]_reg/CLK (sg13g2_sdfrbpq_1)
+                                 0.0500    1.7102   clock uncertainty
+                                -0.0507    1.6595   clock reconvergence pessimism
+                                -0.1025    1.5570   library hold time
+                                           1.5570   data required time
+   -------------------------------------------------------------------------------------
+                                           1.5570   data required time
+                                          -1.5629   data arrival time
+   -------------------------------------------------------------------------------------
+                                           0.0059   slack (MET)
+
+Faster grade
+------------
+
+Its excerpts are added once the grade's sign-off run exists.
