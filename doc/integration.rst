@@ -5,6 +5,44 @@ These notes are for the chip team that places ``gandak_trg`` between the
 tracker concentrator and the event builder. They say what the block needs from
 the chip and what we hand over with it.
 
+Grades
+------
+
+Three databases of the block are handed over. They share the top
+``gandak_trg``, its ports, clocks, modes and constraints, the die, the SRAM
+rows and the pin order of every edge, so any of them drops into the same place
+on the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Kit views
+     - Match units
+     - Event time, workload
+     - Hand-off folder
+   * - release 1.0, frozen
+     - the kit before the update
+     - 3
+     - 1,082 cycles
+     - ``build/handoff/frozen``
+   * - release 1.0, ECO
+     - updated kit, by ECO on the frozen layout
+     - 3
+     - 1,082 cycles
+     - ``build/handoff/eco``
+   * - faster grade
+     - updated kit from synthesis on
+     - 4
+     - 570 cycles
+     - ``build/handoff/mu4``
+
+The ECO and the faster grade are the ones to use with the updated kit. The
+faster grade checks one road a cycle where release 1.0 needs two, so it takes
+events about twice as fast. Its netlist, timing models and parasitics are its
+own, and the chip must be timed with them. What the concentrator must absorb
+from each grade is under "Tracker back-pressure" below.
+
 Clocks
 ------
 
@@ -49,6 +87,59 @@ frame. To keep the full event rate it must arrive no later than 512
 ``core_clk`` cycles after its frame's ``trk_last``. A later map delays its
 event and then holds the tracker stream. The block never loses or misplaces a
 map because of its timing.
+
+Tracker back-pressure
+---------------------
+
+The block takes one frame per event, and ``trk_ready`` stays at 0 for the rest
+of the event time while a next frame waits. The concentrator must hold the
+frames that arrive over such a stretch, so its buffer must be sized from the
+busiest events it expects. Busy events keep up to 28 survivors in each tower,
+and each kept survivor adds a cycle to the event. The testbench's ``workload``
+and ``busy`` runs give, over their steady events:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Events
+     - Grade
+     - Event time
+     - ``trk_ready`` at 0
+     - Longest stretch at 0
+   * - workload, physics-like (20.6 survivors)
+     - release 1.0
+     - 1,082 cycles (9.1 us)
+     - 97.0% of cycles
+     - 1,067 cycles (9.0 us)
+   * -
+     - faster grade
+     - 570 cycles (4.8 us)
+     - 94.4% of cycles
+     - 555 cycles (4.7 us)
+   * - 8 towers at 28 survivors
+     - release 1.0
+     - 1,293 cycles (10.9 us)
+     - 97.5% of cycles
+     - 1,283 cycles (10.8 us)
+   * -
+     - faster grade
+     - 781 cycles (6.6 us)
+     - 95.9% of cycles
+     - 771 cycles (6.5 us)
+   * - all 16 towers at 28 survivors
+     - release 1.0
+     - 1,509 cycles (12.7 us)
+     - 97.9% of cycles
+     - 1,477 cycles (12.4 us)
+   * -
+     - faster grade
+     - 997 cycles (8.4 us)
+     - 96.8% of cycles
+     - 965 cycles (8.1 us)
+
+The longest stretch follows the longest event in the window. With the faster
+grade a busy event still takes up to 997 cycles, longer than the 600 cycles
+that the specification states for the workload.
 
 Veto word
 ---------

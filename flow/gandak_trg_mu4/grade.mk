@@ -20,7 +20,7 @@ MU4_GDS := $(MU4_DIR)/final/$(DESIGN).gds
 # A grade stage: the frozen stage script STAGE with the grade's settings, log under the stage folder
 define mu4_openroad
 	@mkdir -p $(MU4_DIR)/$(2)
-	@echo "openroad: grade $(1) > $(MU4_DIR)/$(2)/$(1).log"
+	@echo "openroad: grade $(1) > $(MU4_DIR)/$(2)/$(1)$(4).log"
 	@GRADE_STAGE=$(1) BUILD_DIR=$(MU4_DIR) DESIGN_JSON=$(MU4_JSON) $(3) timeout $(ROUTE_TIMEOUT) \
 	  $(OPENROAD) flow/gandak_trg_mu4/stage.tcl > $(MU4_DIR)/$(2)/$(1)$(4).log 2>&1 || \
 	  { tail -n 30 $(MU4_DIR)/$(2)/$(1)$(4).log; exit 1; }
