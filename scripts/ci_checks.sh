@@ -39,6 +39,9 @@ mkdir -p build/ci
 step sources signoff_step build/ci/sources signoff/gandak_trg.toml \
     --only lock,design,bench,mutants,coverage --out build/signoff/ci-sources
 
+# The grade's and the ECO's corners read the updated kit views, which this step builds.
+step kit_update make kit-update-check kit-update-faults
+
 step grade_sources signoff_step build/ci/grade_sources signoff/gandak_trg_mu4.toml \
     --only lock,design,bench --out build/signoff/ci-grade-sources
 
@@ -46,8 +49,6 @@ step grade_four_state env DESIGN_JSON=design_mu4.json OWN_OUT=build/ci/grade scr
 
 step eco_lock signoff_step build/ci/eco_lock signoff/gandak_trg_eco.toml \
     --only lock --out build/signoff/ci-eco-lock
-
-step kit_update make kit-update-check kit-update-faults
 
 step flow make ci-flow
 
