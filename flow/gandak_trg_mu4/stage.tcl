@@ -42,6 +42,12 @@ switch $stage {
     # Corner scaling as sign-off's
     grade_edit "foreach {corner factor} {slow 1.11 fast 0.89 typ 1.0} \{" "foreach {corner factor} \$grade_rc_scale \{"
   }
+  eco {
+    # A round repairs until setup and hold keep the 30 ps margins of its own repair, not merely
+    # until they pass, so that the grade enters sign-off with that hold margin in the flow's view.
+    grade_edit "if {\[sta::worst_slack -max -scene slow\] >= 0 && \[sta::worst_slack -min -scene fast\] >= 0 && !\$misses} \{" \
+      "if {\[sta::worst_slack -max -scene slow\] >= 0.03 && \[sta::worst_slack -min -scene fast\] >= 0.03 && !\$misses} \{"
+  }
 }
 
 uplevel #0 $script
