@@ -6,6 +6,8 @@ MU4_DIR := build/$(DESIGN)_mu4
 MU4_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(MU4_JSON))
 # Settings of every grade stage: the grade's own, the updated kit's and the frozen design's
 MU4_SETUP := flow/gandak_trg_mu4/setup.tcl flow/gandak_trg_mu4/stage.tcl eco/setup.tcl $(SETUP) $(KIT_FILES)
+# A stage's own edits of its frozen script
+mu4_edits = $(wildcard flow/gandak_trg_mu4/edits/$(1).tcl)
 
 MU4_SYNTH := $(MU4_DIR)/synth/$(DESIGN).v
 MU4_FLOORPLAN := $(MU4_DIR)/floorplan/floorplan.odb
@@ -31,7 +33,7 @@ endef
 mu4-synth: $(MU4_SYNTH)
 
 $(MU4_DIR)/synth/inputs.sha256: $(KIT_VIEWS) FORCE
-	@scripts/stamp.sh $@ $(MU4_JSON) $(MU4_RTL) $(MU4_SETUP) flow/gandak_trg/synth.tcl flow/gandak_trg/abc.script
+	@scripts/stamp.sh $@ $(MU4_JSON) $(MU4_RTL) $(MU4_SETUP) $(call mu4_edits,synth) flow/gandak_trg/synth.tcl flow/gandak_trg/abc.script
 
 $(MU4_SYNTH): $(MU4_DIR)/synth/inputs.sha256
 	@echo "yosys: grade synth > $(@D)/yosys.log"
@@ -42,7 +44,7 @@ $(MU4_SYNTH): $(MU4_DIR)/synth/inputs.sha256
 mu4-floorplan: $(MU4_FLOORPLAN)
 
 $(MU4_DIR)/floorplan/inputs.sha256: $(MU4_SYNTH) FORCE
-	@scripts/stamp.sh $@ $(MU4_SYNTH) $(MU4_SETUP) $(SDC) flow/gandak_trg/floorplan.tcl flow/gandak_trg/pdn.tcl
+	@scripts/stamp.sh $@ $(MU4_SYNTH) $(MU4_SETUP) $(call mu4_edits,floorplan) $(SDC) flow/gandak_trg/floorplan.tcl flow/gandak_trg/pdn.tcl
 
 $(MU4_FLOORPLAN): $(MU4_DIR)/floorplan/inputs.sha256
 	$(call mu4_openroad,floorplan,floorplan)
@@ -51,7 +53,7 @@ $(MU4_FLOORPLAN): $(MU4_DIR)/floorplan/inputs.sha256
 mu4-place: $(MU4_PLACE)
 
 $(MU4_DIR)/place/inputs.sha256: $(MU4_FLOORPLAN) FORCE
-	@scripts/stamp.sh $@ $(MU4_FLOORPLAN) $(MU4_SETUP) $(SDC) flow/lib/scan.tcl flow/gandak_trg/place.tcl
+	@scripts/stamp.sh $@ $(MU4_FLOORPLAN) $(MU4_SETUP) $(call mu4_edits,place) $(SDC) flow/lib/scan.tcl flow/gandak_trg/place.tcl
 
 $(MU4_PLACE): $(MU4_DIR)/place/inputs.sha256
 	$(call mu4_openroad,place,place)
@@ -60,7 +62,7 @@ $(MU4_PLACE): $(MU4_DIR)/place/inputs.sha256
 mu4-cts: $(MU4_CTS)
 
 $(MU4_DIR)/cts/inputs.sha256: $(MU4_PLACE) FORCE
-	@scripts/stamp.sh $@ $(MU4_PLACE) $(MU4_SETUP) $(SDC) flow/lib/clock_tree.tcl flow/gandak_trg/clock.tcl
+	@scripts/stamp.sh $@ $(MU4_PLACE) $(MU4_SETUP) $(call mu4_edits,clock) $(SDC) flow/lib/clock_tree.tcl flow/gandak_trg/clock.tcl
 
 $(MU4_CTS): $(MU4_DIR)/cts/inputs.sha256
 	$(call mu4_openroad,clock,cts)
@@ -69,7 +71,7 @@ $(MU4_CTS): $(MU4_DIR)/cts/inputs.sha256
 mu4-route: $(MU4_ROUTE)
 
 $(MU4_DIR)/route/inputs.sha256: $(MU4_CTS) FORCE
-	@scripts/stamp.sh $@ $(MU4_CTS) $(MU4_SETUP) $(SDC) flow/gandak_trg/route.tcl
+	@scripts/stamp.sh $@ $(MU4_CTS) $(MU4_SETUP) $(call mu4_edits,route) $(SDC) flow/gandak_trg/route.tcl
 
 $(MU4_ROUTE): $(MU4_DIR)/route/inputs.sha256
 	$(call mu4_openroad,route,route)
@@ -79,7 +81,7 @@ $(MU4_ROUTE): $(MU4_DIR)/route/inputs.sha256
 mu4-eco: $(MU4_ECO)
 
 $(MU4_DIR)/eco/inputs.sha256: $(MU4_ROUTE) FORCE
-	@scripts/stamp.sh $@ $(MU4_ROUTE) $(MU4_SETUP) $(SDC) flow/gandak_trg/eco.tcl
+	@scripts/stamp.sh $@ $(MU4_ROUTE) $(MU4_SETUP) $(call mu4_edits,eco) $(SDC) flow/gandak_trg/eco.tcl
 
 $(MU4_ROUND1): $(MU4_DIR)/eco/inputs.sha256
 	$(call mu4_openroad,eco,eco,ECO_FROM=route/route ECO_FROM_SPEF=route/ ECO_TO=eco/round1,_round1)
@@ -92,7 +94,7 @@ $(MU4_ECO): $(MU4_ROUND1)
 mu4-final: $(MU4_GDS)
 
 $(MU4_DIR)/final/inputs.sha256: $(MU4_ECO) FORCE
-	@scripts/stamp.sh $@ $(MU4_ECO) $(MU4_SETUP) flow/gandak_trg/finish.tcl flow/gandak_trg/layout_image.py
+	@scripts/stamp.sh $@ $(MU4_ECO) $(MU4_SETUP) $(call mu4_edits,finish) flow/gandak_trg/finish.tcl flow/gandak_trg/layout_image.py
 
 $(MU4_FINAL): $(MU4_DIR)/final/inputs.sha256
 	$(call mu4_openroad,finish,final)
