@@ -122,8 +122,8 @@ if {[catch {
   read_sdc constraints/gandak_trg.func.sdc
 
   # Corner RC
-  # The kit's extraction rules and wire values are nominal. Max and min RC scale them by 12%,
-  # as sign-off's corners do.
+  # The kit's extraction rules and wire values are nominal. Max and min RC scale their
+  # capacitance by 12% and keep their resistance, as sign-off's corners do.
   set scale [dict get {max 1.12 nom 1.0 min 0.88} $rc]
   set wired 0
   foreach net [$block getNets] {
@@ -135,7 +135,7 @@ if {[catch {
     set mode extracted
     define_process_corner -ext_model_index 0 $rcx_rules
     extract_parasitics -ext_model_file $rcx_rules
-    adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
+    adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
     set spef [file normalize $out/$corner.spef]
     write_spef $spef
     read_spef -corner $corner $spef
@@ -144,7 +144,7 @@ if {[catch {
     set handle [open $platform/setRC.tcl]
     foreach line [split [read $handle] "\n"] {
       if {![regexp {^set_(layer|wire)_rc } $line]} continue
-      regsub -all {(-resistance|-capacitance) ([0-9.eE+-]+)} $line {\1 [expr {\2 * $scale}]} line
+      regsub -all {(-capacitance) ([0-9.eE+-]+)} $line {\1 [expr {\2 * $scale}]} line
       eval [subst -nobackslashes -novariables $line]
     }
     close $handle
