@@ -164,6 +164,33 @@ fix of every run that changed something.
      - 0 (main rules)
      - 1.353
      - `<release_1.0.rst>`_
+   * - grade1
+     - placed, grade
+     - +0.147
+     - 0.00
+     - -0.208
+     - n/a
+     - n/a
+     - 1.209
+     - `<faster_grade.rst>`_
+   * - grade1
+     - routed, grade
+     - -0.263
+     - -0.26
+     - -0.059
+     - n/a
+     - 0 (router)
+     - 1.379
+     - `<faster_grade.rst>`_
+   * - grade1
+     - sign-off, grade (a copy)
+     - +0.012
+     - 0.00
+     - +0.003
+     - n/a
+     - 0 (main rules)
+     - 1.387
+     - `<faster_grade.rst>`_
 
 The hold figures before the tree all sit at SRAM inputs, which the early SRAM clock of the
 tree is meant to cover. The ECO rows are judged at the updated kit views, with the ECO's own sign-off

@@ -64,3 +64,46 @@ The extra deck prints each rule's count but not its time, and the deck's own log
 0 errors. The first full pass had stopped at its time limit after 66 minutes in the same deck;
 with patience 16 it had the time to finish. The density rules were not run (``decks.density`` is not set). This run is not part of ``make signoff``.
 
+
+ECO layout of release 1.0
+-------------------------
+
+Run ``drc_extra_eco`` put the ECO layout of ``release1`` (``build/gandak_trg_eco/final/gandak_trg.gds``,
+MD5 ``3089d57714a1100cc6fb680eded1b056``, which ``release11`` rebuilt byte-identical) through the same
+tables, with ``signoff/gandak_trg_eco_drc_extra.toml`` (the ECO's files, ``extra_rules = true``,
+patience 16) on one core beside the other runs:
+
+.. code-block:: text
+
+   signoff run signoff/gandak_trg_eco_drc_extra.toml --only drc -j 1 --out /var/cache/gandak/drc_extra_eco
+   2026-12-25 07:46:37 +0000: Memory Usage (7809240K) : KLayout DRC run for maximum ruleSet completed in 9588.55 seconds
+   PASS  drc          3 of 3 items passed, 10990 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deck
+     - Tables
+     - Time
+     - Markers
+   * - ``sg13g2_maximal.drc``, flat, one thread
+     - the extra tables
+     - 9,589 s
+     - 0
+   * - ``ihp-sg13g2.drc``, deep
+     - ``nwell``, ``nbulay``
+     - 321 s
+     - 0
+   * - ``ihp-sg13g2.drc``, tiled
+     - the back-end tables
+     - 423 s
+     - 0
+   * - ``ihp-sg13g2.drc``, tiled
+     - the front-end tables
+     - 454 s
+     - 0
+
+The four marker databases hold no item. The ECO's new cells and rerouted nets therefore break
+none of the extra rules either. The density rules were not run here.

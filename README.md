@@ -5,11 +5,19 @@ For each event it takes 32 tower-views of tracker hits, checks every road of
 eight 512-road tables against them, fits a line through each surviving road,
 projects it to the veto-tile plane and the calorimeter top, and sends one
 16-bit accept word to the event builder. It is one flat block, `gandak_trg`,
-in IHP SG13G2 at 118.75 MHz, with eight 512 x 64 SRAMs in a 5:1 strip. The
-frozen design was signed off, and the late kit update was then absorbed by an
-ECO on its routed database.
+in IHP SG13G2 at 118.75 MHz, with eight 512 x 64 SRAMs in a 5:1 strip.
 
-![Routed layout after the ECO](runs/gandak_trg_eco.png)
+Release 1.0 has three match units per lane. Its frozen design was signed off,
+and a late kit update was then absorbed by an ECO on the routed database. The
+faster grade has four match units, takes events about twice as fast, and is
+built on the updated kit from synthesis on. Release 1.1 holds all three
+databases, each signed off.
+
+![Routed layout of the faster grade](runs/gandak_trg_mu4.png)
+
+## Release 1.1
+
+@@RELEASE11@@
 
 ## Release 1.0
 
