@@ -16,6 +16,7 @@ MU4_CTS := $(MU4_DIR)/cts/cts.odb
 MU4_ROUTE := $(MU4_DIR)/route/route.odb
 MU4_ROUND1 := $(MU4_DIR)/eco/round1.odb
 MU4_ECO := $(MU4_DIR)/eco/eco.odb
+MU4_SRAM_CLOCK := $(MU4_DIR)/eco/sram_clock.odb
 MU4_FINAL := $(MU4_DIR)/final/final.odb
 MU4_GDS := $(MU4_DIR)/final/$(DESIGN).gds
 
@@ -91,10 +92,20 @@ $(MU4_ECO): $(MU4_ROUND1)
 	$(call mu4_openroad,eco,eco,ECO_FROM=eco/round1 ECO_FROM_SPEF=eco/round1. ECO_TO=eco/eco,_round2)
 	@grep '^eco:' $(MU4_DIR)/eco/eco_round2.log | tail -n 4
 
+# SRAM clocks that extraction left short of their lead take an earlier tree point.
+$(MU4_DIR)/eco/sram_clock.sha256: $(MU4_ECO) FORCE
+	@scripts/stamp.sh $@ $(MU4_ECO) $(MU4_SETUP) flow/lib/clock_tree.tcl flow/gandak_trg_mu4/sram_clock.tcl
+
+$(MU4_SRAM_CLOCK): $(MU4_DIR)/eco/sram_clock.sha256
+	@echo "openroad: flow/gandak_trg_mu4/sram_clock.tcl > $(@D)/sram_clock.log"
+	@BUILD_DIR=$(MU4_DIR) DESIGN_JSON=$(MU4_JSON) timeout $(ROUTE_TIMEOUT) $(OPENROAD) flow/gandak_trg_mu4/sram_clock.tcl \
+	  > $(@D)/sram_clock.log 2>&1 || { tail -n 30 $(@D)/sram_clock.log; exit 1; }
+	@grep '^sram_clock:' $(@D)/sram_clock.log
+
 mu4-final: $(MU4_GDS)
 
-$(MU4_DIR)/final/inputs.sha256: $(MU4_ECO) FORCE
-	@scripts/stamp.sh $@ $(MU4_ECO) $(MU4_SETUP) $(call mu4_edits,finish) flow/gandak_trg/finish.tcl flow/gandak_trg/layout_image.py
+$(MU4_DIR)/final/inputs.sha256: $(MU4_SRAM_CLOCK) FORCE
+	@scripts/stamp.sh $@ $(MU4_SRAM_CLOCK) $(MU4_SETUP) $(call mu4_edits,finish) flow/gandak_trg/finish.tcl flow/gandak_trg/layout_image.py
 
 $(MU4_FINAL): $(MU4_DIR)/final/inputs.sha256
 	$(call mu4_openroad,finish,final)
