@@ -62,7 +62,8 @@ crossing paths, in one direction or the other. On the frozen database these
 paths keep 0.10 ns of hold slack at the fast corner in both directions, on top
 of the 50 ps hold uncertainty in the constraints, and over 2.5 ns of setup
 slack at the slow corner. The ECO database keeps 0.075 ns there, since the
-kit update's capacitance slowed the two trees apart. The chip must therefore
+kit update's capacitance slowed the two trees apart, and the faster grade
+0.092 ns. The chip must therefore
 deliver the rising edges of ``core_clk`` and ``axi_clk`` at the pins within
 0.07 ns of each other. The
 ``crossing`` reports of the hand-off give the figure for each database.
@@ -185,17 +186,18 @@ names the script and the database that wrote the file.
 
 ``make pins-doc`` writes the files from the frozen database with
 ``scripts/pin_order.tcl``. ``make pins-check`` writes them again from the
-frozen and the ECO database into ``build/handoff/pins`` and fails if either
-differs from the committed files. The ECO files may differ only in the first
-line, which names their database.
+frozen, the ECO and the faster grade's database into ``build/handoff/pins``
+and fails if any differs from the committed files. The other files may differ
+only in the first line, which names their database.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the hand-off of the frozen and of the ECO database,
-one after the other. ``make handoff-frozen`` and ``make handoff-eco`` build one
-of them. The frozen views land in ``build/handoff/frozen`` and the ECO views in
-``build/handoff/eco``. Each folder holds:
+``make handoff`` builds the hand-off of the frozen, the ECO and the faster
+grade's database, one after the other. ``make handoff-frozen``,
+``make handoff-eco`` and ``make handoff-mu4`` build one of them, into
+``build/handoff/frozen``, ``build/handoff/eco`` and ``build/handoff/mu4``.
+Each folder holds:
 
 ===============================  ==============================================
 File                             Contents
@@ -215,9 +217,9 @@ File                             Contents
 CORNER is ``slow`` (1.08 V, 125 C), ``typ`` (1.20 V, 25 C) or ``fast``
 (1.32 V, -40 C, with the SRAM's view at -55 C). The parasitics come from the
 kit's OpenRCX rules, with resistance and capacitance scaled by 1.12 at the slow
-corner and by 0.88 at the fast corner, as at sign-off. The ECO database is read
-with the updated kit's standard-cell views and extraction rules, and both
-databases with the kit's SRAM views.
+corner and by 0.88 at the fast corner. The ECO and the faster grade's
+databases are read with the updated kit's standard-cell views and extraction
+rules, and all three with the kit's SRAM views.
 
 Each timing model comes from a session that reads only its own corner, the
 parasitics of that corner and the functional constraints, with ``scan_mode``
@@ -236,26 +238,26 @@ points above. Its activity is stated in the report. Every data input toggles
 0.1 times per ``core_clk`` cycle and OpenSTA carries that through the logic,
 which gives about twice the power of the testbench's workload.
 
-The two databases give these figures in the release run (slack in ns, frozen
-and then ECO):
+The three databases give these figures in the release run ``release11``
+(slack in ns, frozen, ECO and faster grade):
 
-======  ======  ===============  ==============  ===============
-Mode    Corner  Setup            Hold            Crossing hold
-======  ======  ===============  ==============  ===============
-func    slow    0.597 / 0.918    0.121 / 0.085   0.228 / 0.125
-func    typ     3.131 / 3.373    0.068 / 0.015   0.127 / 0.052
-func    fast    3.591 / 3.621    0.024 / 0.022   0.103 / 0.075
-shift   slow    12.892 / 12.477  0.121 / 0.085   0.228 / 0.125
-shift   typ     15.408 / 15.135  0.068 / 0.015   0.127 / 0.052
-shift   fast    17.275 / 17.154  0.024 / 0.022   0.103 / 0.075
-======  ======  ===============  ==============  ===============
+======  ======  ========================  =====================  =====================
+Mode    Corner  Setup                     Hold                   Crossing hold
+======  ======  ========================  =====================  =====================
+func    slow    0.597 / 0.918 / 0.095     0.121 / 0.085 / 0.111  0.228 / 0.125 / 0.282
+func    typ     3.131 / 3.373 / 3.158     0.068 / 0.015 / 0.024  0.127 / 0.052 / 0.147
+func    fast    3.591 / 3.621 / 3.546     0.024 / 0.022 / 0.028  0.103 / 0.075 / 0.092
+shift   slow    12.892 / 12.477 / 12.320  0.121 / 0.085 / 0.111  0.228 / 0.125 / 0.282
+shift   typ     15.408 / 15.135 / 15.007  0.068 / 0.015 / 0.024  0.127 / 0.052 / 0.147
+shift   fast    17.275 / 17.154 / 17.037  0.024 / 0.022 / 0.028  0.103 / 0.075 / 0.092
+======  ======  ========================  =====================  =====================
 
 The hand-off's extraction scales resistance and capacitance together at the
 corners, while sign-off scales the capacitance alone, so the two differ by a
 few tens of ps at the typical and fast corners. Sign-off's figures are the
 signed-off ones. At about 110 mW the worst static drop is 0.49% on VDD and
-0.18% on VSS for the frozen database, and 0.50% and 0.25% for the ECO,
-against 2.5%.
+0.18% on VSS for the frozen database, 0.50% and 0.25% for the ECO, and
+0.30% and 0.24% for the faster grade, against 2.5%.
 
 Kit update at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~

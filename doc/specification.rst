@@ -661,13 +661,13 @@ unless the written views differ from the kit's by exactly these changes.
      - Read by
      - Change
    * - Standard-cell Liberty at the slow, typical and fast corners
-     - ECO stage, ``signoff`` (``[[corner]]`` entries)
+     - ECO stage, every stage of the faster grade, ``signoff`` (``[[corner]]`` entries)
      - the five banned cells are marked ``dont_use``; their timing stays, so the frozen netlist still reads
    * - OpenRCX extraction rules
-     - ECO stage, ``signoff`` (``[[corner]]`` entries), ``scripts/clock_skew.tcl``
+     - ECO stage, the faster grade's route stage and rounds, ``signoff`` (``[[corner]]`` entries), ``scripts/clock_skew.tcl``
      - coupling and ground capacitance of every Metal1 to Metal5 table x 1.1; resistance tables unchanged
    * - Layer RC for estimates
-     - ECO stage
+     - ECO stage, every stage of the faster grade
      - ``set_layer_rc`` capacitance of Metal1 to Metal5 and the average signal and clock wires x 1.1
 
 The technology LEF also gives layer capacitance, but no tool of the flow or of
@@ -842,7 +842,27 @@ The grade takes release 1.0's core as fixed numbers (4,725.12 x 945.00 um in a
 die of 4,734.72 x 960.12 um), so the pins and SRAM rows fall where they do in
 release 1.0. The standard cells take less area than release 1.0's, because an
 AND-OR select of two-input gates is smaller than the mux4 tree it replaces, so
-the starting utilization is 51.7% (release 1.0: 51.8%).
+the starting utilization is 51.7% (release 1.0: 51.8%). The tree and the
+repairs bring it to 57.9% in the final database, within the 62% that the
+floorplan allows.
+
+Flow
+~~~~
+
+The grade runs release 1.0's stage scripts with its own settings and a few
+edits of each script (``flow/gandak_trg_mu4/``), so both grades follow one
+flow. Every stage reads the updated kit views. The route stage and the repair
+rounds scale the extraction's capacitance by 1.12 and 0.88 at the slow and
+fast corners and keep its resistance, as sign-off does, and the rounds repair
+setup and hold to 30 ps with ``sg13g2_buf_2`` and larger, since the delay cells
+and ``buf_1`` are banned. The clock stage places the core reset synchronizer
+beside the AXI register that it feeds, because it hangs on the crossing
+registers' tap, aims the AXI chain 0.13 ns after the crossing registers'
+estimate, and aims the SRAM clocks 0.87 ns ahead of the flops. Those three
+figures come from the first grade run's final database, where the estimate
+and the extraction differed by that much. A stage after the repair rounds
+then takes any SRAM clock that extraction left short of 0.8 ns to the tree
+point one stage earlier, which moved one SRAM's clock in the release run.
 
 Event time
 ~~~~~~~~~~

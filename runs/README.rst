@@ -191,11 +191,58 @@ fix of every run that changed something.
      - 0 (main rules)
      - 1.387
      - `<faster_grade.rst>`_
+   * - grade2
+     - routed, grade
+     - -0.121
+     - -0.20
+     - -0.051
+     - n/a
+     - 0 (router)
+     - 1.377
+     - `<faster_grade.rst>`_
+   * - release11
+     - sign-off, frozen
+     - +0.600
+     - 0.00
+     - +0.024
+     - n/a
+     - 0 (main rules)
+     - 1.338
+     - `<release_1.1.rst>`_
+   * - release11
+     - sign-off, ECO
+     - +0.922
+     - 0.00
+     - +0.006
+     - n/a
+     - 0 (main rules)
+     - 1.353
+     - `<release_1.1.rst>`_
+   * - release11
+     - sign-off, grade
+     - +0.092
+     - 0.00
+     - +0.019
+     - n/a
+     - 0 (main rules)
+     - 1.384
+     - `<release_1.1.rst>`_
+   * - drc_extra_eco
+     - extra DRC, ECO
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (extra and main rules)
+     - 1.353
+     - `<extra_drc.rst>`_
 
 The hold figures before the tree all sit at SRAM inputs, which the early SRAM clock of the
 tree is meant to cover. The ECO rows are judged at the updated kit views, with the ECO's own sign-off
 configuration. ``gandak_trg_placed.png`` shows the placed design of ``place_mux4`` (written by ``make image``
 with scripts/layout_image.py) and ``gandak_trg_final.png`` the signed-off layout of ``full2``
 (written by the finish stage with flow/gandak_trg/layout_image.py). ``gandak_trg_eco.png`` shows the ECO's
-layout of ``release1``. ``signoff.csv`` holds the figures of ``release1`` for both
-configurations as ``signoff run --record`` wrote them.
+layout of ``release1``, and ``gandak_trg_mu4.png`` the faster grade's signed-off layout of
+``release11`` (written by the finish stage). ``signoff.csv`` holds the figures of ``release11``
+for the three configurations as ``signoff run --record`` wrote them; release 1.0's rows are
+those of ``release1``, unchanged.

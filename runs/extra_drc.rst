@@ -107,3 +107,12 @@ patience 16) on one core beside the other runs:
 
 The four marker databases hold no item. The ECO's new cells and rerouted nets therefore break
 none of the extra rules either. The density rules were not run here.
+
+First grade run's layout
+------------------------
+
+Run ``drc_extra_grade1`` started the same tables on a copy of ``grade1``'s layout
+(``faster_grade.rst``), with ``signoff/gandak_trg_mu4_drc_extra.toml``, one core, at 07:13. The
+signed-off grade layout differs from it from the clock tree on. The run had not finished when
+this record was written, so no result is recorded and the grade has been through the main
+tables only.

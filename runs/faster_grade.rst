@@ -101,3 +101,190 @@ stages from the clock tree on were built again.
   capacitance times 1.12 and 0.88``). The grade's route stage and repair rounds, and the
   project's clock check, now keep the resistance as well, where the flow had scaled both.
 * Repair rounds: a round repairs until setup and hold keep 30 ps, not only until they pass.
+
+Second run, ``grade2``
+----------------------
+
+``grade2`` rebuilt synthesis to placement with the figures of ``grade1`` (the same netlist,
+MD5 ``84c717797ced7233b2df957da0bb829f``, and the same placed slacks), since only the stage
+runner had changed for them, and then the clock tree onward with the fixes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ns)
+     - Hold (ns)
+     - Utilization
+     - Note
+   * - clock tree
+     - +0.065
+     - +0.027
+     - 56.2%
+     - SRAM clocks 0.756 to 0.919 ns ahead, crossing means 0.145 ns apart (estimate, as aimed)
+   * - routed, extracted
+     - -0.121
+     - -0.051
+     - 57.7%
+     - 0 router markers, 0 antennas
+   * - repair round 1
+     - +0.092
+     - +0.005
+     - 57.9%
+     - 0 electrical misses
+   * - repair round 2
+     - +0.092
+     - +0.030
+     - 57.9%
+     - 8 cells, 15 nets routed again
+
+Sign-off, in ``release11``, against the flow's last figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Repair round 2
+     - Sign-off
+   * - Setup, slow corner
+     - +0.092 ns
+     - +0.092 ns
+   * - Hold, fast corner
+     - +0.030 ns
+     - +0.019 ns
+   * - Utilization
+     - 57.9%
+     - 57.89%
+
+Setup agrees to the ps. Hold reads 11 ps worse at sign-off than in the flow's view, so the
+30 ps margin of the rounds left 19 ps. The rounds time hold at the fast corner with all three
+corners loaded in one session, while sign-off loads one corner at a time, which may account for
+the rest; that was not traced further.
+
+Before and after
+----------------
+
+Release 1.0's figures are those of its ECO database on the updated kit, which ``release11``
+reproduced exactly. All are sign-off's unless named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0, ECO
+     - Faster grade
+   * - Match units
+     - 3
+     - 4
+   * - Synthesized standard cells
+     - 34,898 (with 2,936 mux4)
+     - 49,352 (no banned cell)
+   * - Cells placed in the final database
+     - 60,778
+     - 61,022
+   * - Standard-cell area
+     - 1,353,230 um2
+     - 1,383,903 um2 (+2.3%)
+   * - Utilization, start and final
+     - 51.8%, 57.20%
+     - 51.7%, 57.89%
+   * - Setup at the slow, typical and fast corners
+     - +0.922 / +3.437 / +3.627 ns
+     - +0.092 / +3.323 / +3.547 ns
+   * - Hold at the slow, typical and fast corners
+     - +0.081 / +0.043 / +0.006 ns
+     - +0.120 / +0.061 / +0.019 ns
+   * - Core clock insertion and skew, slow corner
+     - 3.79 ns, 0.67 ns
+     - 3.71 ns, 0.73 ns
+   * - Power, workload, typical corner
+     - 46.2 mW (clock 19.5 mW)
+     - 50.6 mW (clock 19.8 mW)
+   * - Workload run, the same events: time and energy
+     - 1,283 us, 59.2 uJ
+     - 938 us, 47.5 uJ
+   * - Static IR drop
+     - 0.09% (1.07 mV)
+     - 0.08% (0.99 mV)
+   * - Event time, workload
+     - 1,082 cycles
+     - 570 cycles
+   * - Busy events, 8 and 16 full towers
+     - 1,293 and 1,509 cycles
+     - 781 and 997 cycles
+   * - ``trk_ready`` low, busy events
+     - 97.5% and 97.9%
+     - 95.9% and 96.8%
+
+The grade's worst setup path is the merge's read of a survivor buffer through the one-hot read
+select (``runs/worst_paths.rst``), at 92 ps. Its power is 10% over release 1.0's at the same
+clock because it takes the workload's events in 73% of the time, and the workload's energy
+falls by 20%.
+
+The project's own checks on ``grade2`` passed but one:
+
+.. code-block:: text
+
+   PASS banned_cells: build/gandak_trg_mu4/final/final.odb: none of the 5 banned cells in 220536 kit cells
+   PASS cell_count: 49352 standard cells, +0.0% against about 49352 (tolerance 20%)
+   PASS utilization: 57.89% cells and macros over the core, limit 62%
+   slow: SRAM clocks 0.738 to 0.975 ns ahead of the mean core flop arrival (planned 0.800 to 1.000 ns here)
+   slow: crossing skew (capture minus launch) -0.152 to 0.186 ns over 2092 pairs, worst 0.186 ns from read_address[13]_reg/CLK (axi_clk) to u_table_engine.holding[25]_reg/CLK (core_clk)
+   FAIL clock_skew: slow: SRAM clocks 0.738 to 0.975 ns early, outside 0.800 to 1.000 ns
+   PASS scan_shift: 16 chains, 1044 shift cycles on build/gandak_trg_mu4/final/final.odb
+   PASS flop_resets: all 13329 flops have RESET_B tied high
+   fault banned_cells_frozen: release 1.0's frozen netlist, with its mux4, delay and buf_1 cells
+     FAIL banned_cells: build/gandak_trg/synth/gandak_trg.v: 2936 sg13g2_mux4_1, 1676 sg13g2_buf_1
+
+The crossing skew is now well inside its limit (0.186 ns, from -0.472). The SRAM clocks went
+the other way: the clock stage had put ``u_slot0.u_lane_first``'s SRAM clock at 0.805 ns on
+its estimate, and the extraction left it about 0.06 ns short of the window. Two changes moved
+the leads down together, the lower aim of 0.87 ns and the clock check's nominal resistance at
+the slow corner, which makes the long wires to the flops faster, and the first was chosen
+before the second was made.
+
+SRAM clock stage
+----------------
+
+Rebuilding the tree with a new aim would have taken the grade through routing again, so a
+stage after the repair rounds (``flow/gandak_trg_mu4/sram_clock.tcl``) reads the extracted
+database and takes the input of any SRAM clock buffer whose lead reads under 0.76 ns in its
+own view (about 0.03 ns under the clock check's) from the tree point one stage earlier, then
+routes the two nets again and extracts. It moved one buffer:
+
+.. code-block:: text
+
+   sram_clock: u_slot0.u_lane_first.u_sram.u_macro 0.703 ns ahead (slow), buffer clock_sram_u_slot0_u_lane_first
+   sram_clock: clock_sram_u_slot0_u_lane_first from delaynet_190_core_clk to delaynet_189_core_clk
+   sram_clock: 1 SRAM clocks moved, 0 router markers, antenna check 0
+   sram_clock: after, u_slot0.u_lane_first.u_sram.u_macro 0.785 ns ahead (slow)
+   sram_clock: after, u_slot0.u_lane_second.u_sram.u_macro 0.789 ns ahead (slow)
+   sram_clock: done: setup_wns_slow 0.0916 ... hold_wns_fast 0.0301 ...
+
+The earlier point also drives the second lane's SRAM clock buffer, whose lead fell from 0.861
+to 0.789 ns in this view with the added load, so the gain was 0.08 ns, not the 0.1 to 0.17 ns
+of a tree stage. The clock check then passed:
+
+.. code-block:: text
+
+   slow: SRAM clocks 0.824 to 0.976 ns ahead of the mean core flop arrival (planned 0.800 to 1.000 ns here)
+   PASS clock_skew: crossing skew at most 0.186 ns at every corner (limit 0.300 ns), SRAM clocks 0.8 to 1.0 ns early at slow, extracted parasitics
+
+The grade's ``--release`` run was made again on this database against the record of the first
+one: ``SIGNOFF PASS gandak_trg_mu4: 30 passed; not applicable: frozen, rebuilt, levels, faults``, with setup +0.092 ns, hold +0.019 ns and 50.6 mW as before.
+
+What failed or went unchecked
+-----------------------------
+
+* ``grade2``'s SRAM clock lead, 0.738 to 0.975 ns against 0.8 to 1.0 ns before the SRAM clock
+  stage, 0.824 to 0.976 ns after it. The two SRAMs of slot 0 now sit 0.02 to 0.03 ns inside the
+  window, the thinnest SRAM leads of the three databases.
+* The grade's record (``runs/signoff.csv``) is that of the run before the SRAM clock stage. The
+  stage changed two clock nets, and the ``--release`` run held the database to that record.
+* ``grade1`` failed the project's clock check and one clock slew at sign-off, as above, and its
+  rounds left hold at 9 ps in the flow's view. ``grade2`` fixed all three.
+* The kit's extra DRC tables ran on ``grade1``'s layout (``runs/extra_drc.rst``), not on
+  ``grade2``'s, whose clock tree, routing and repairs differ. ``grade2``'s layout has been
+  through the main tables only, at sign-off.
+* The word register is not replicated per unit pair: placed timing did not ask for it.
+* The hold difference of 11 ps between the rounds and sign-off is not explained.

@@ -17,67 +17,89 @@ databases, each signed off.
 
 ## Release 1.1
 
-@@RELEASE11@@
+Release 1.1 is the run `release11`, whose stage inputs are those of commit
+4bb4f39 (later commits add records and documents only), made in one clone
+whose `build/` was empty at the start. The clone began at 881f547, where
+`make final eco-final` rebuilt release 1.0 from nothing: its synthesized
+netlist (MD5 `ef897cfab8f1508e69b1ff6bdfe4a1b6`), final netlists and DEFs,
+frozen and ECO, are byte-identical to those of `release1`, and the
+synthesized netlist was the same again at 04adc65, once the top took
+`MATCH_UNITS` from a define. The grade's stages were built in the same clone
+as their inputs landed (`runs/faster_grade.rst`): synthesis to placement at
+439e2ef, the clock tree at 04adc65, routing and the repair rounds at 40f4b5e,
+and the SRAM clock stage and GDS at 4bb4f39. `make signoff`, started at 04adc65 with the
+Makefile of 40f4b5e, took the built stages over through their
+stamps, built the grade's clock tree onward, and ran each configuration with
+`--record` and then `--release`, side by side, then the project's own checks
+on each database. It took 1 hour 45 minutes, the grade's clock tree to GDS
+included, and closed with `signoff: 1 failed`: the grade's SRAM clock lead,
+0.738 to 0.975 ns at the slow corner against 0.8 to 1.0 ns. Commit 4bb4f39
+added a stage after the grade's repair rounds that takes an SRAM clock left
+short at extraction to the tree point one stage earlier. `make mu4-final`
+then redid that stage and the GDS, and the grade's `--release` run and own
+checks were run again on the result, against the record of the first run:
 
-## Release 1.0
+| Configuration | `--record` | `--release` | Own checks |
+|---|---|---|---|
+| `signoff/gandak_trg.toml` (release 1.0, frozen) | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | all pass |
+| `signoff/gandak_trg_eco.toml` (release 1.0, ECO on the updated kit) | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed | all pass |
+| `signoff/gandak_trg_mu4.toml` (faster grade) | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed (SIGNOFF PASS, 30 passed before the SRAM clock stage) | all pass (the SRAM clock lead failed before that stage) |
 
-Release 1.0 is commit 81f9a12 and the run `release1`, made in one clean clone
-of that commit. The frozen stages (synthesis to the final database) were built
-from an empty `build/` in a clean clone of 887cf22, whose frozen inputs are
-the same files, and the release clone took them over through the stage stamps.
-The rebuilt frozen netlist is identical to that of `full2`, the run that
-first signed off the frozen database, and so are its sign-off figures. `full2`
-began at commit bb8fce9 and was brought forward to 628008a with the stage
-stamps (`runs/second_full_pass.rst`). Every figure below is from `release1`. At 81f9a12,
-`make signoff` then built the updated kit views and the ECO (replacement, two
-repair rounds, GDS) and ran the project's own checks on both databases, all
-passing. `signoff` refuses `--record` and `--release` in one run, so the two
-`signoff run`s that this `make signoff` started with both flags stopped at
-once, and each configuration was then run with `--record` (figures in
-`runs/signoff.csv`) and again with `--release`:
+The record runs wrote release 1.0's rows of `runs/signoff.csv` unchanged and
+added the grade's. Every figure below is from `release11`. The run's record is
+`runs/release_1.1.rst`, the grade's `runs/faster_grade.rst`, the ECO's
+`runs/late_kit_update.rst`, the worst paths `runs/worst_paths.rst` and the
+hand-off's `runs/handoff.rst`.
 
-| Configuration | `--record` | `--release` |
-|---|---|---|
-| `signoff/gandak_trg.toml` (frozen) | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed (record compared) |
-| `signoff/gandak_trg_eco.toml` (ECO, updated kit views) | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed (record compared) |
+| Target | Limit | Frozen | ECO (updated kit) | Faster grade (updated kit) | Check |
+|---|---|---|---|---|---|
+| Setup, slow corner (1.08 V, 125 C), 5% OCV, 250 ps uncertainty, extracted | 0 ns at 8.421 ns | +0.600 ns | +0.922 ns | +0.092 ns | slack |
+| Setup at the typical and fast corners | 0 ns | +3.171 / +3.566 ns | +3.437 / +3.627 ns | +3.323 / +3.547 ns | slack |
+| Hold at the slow, typical and fast corners, 50 ps uncertainty | 0 ns | +0.119 / +0.076 / +0.024 ns | +0.081 / +0.043 / +0.006 ns | +0.120 / +0.061 / +0.019 ns | slack |
+| Slew, capacitance and fanout | Liberty and SDC | pass, SRAM `A_DOUT` held to 64 fF | pass | pass | electrical, clocks |
+| Port budgets (tracker 3.4 ns, maps 3.8 ns, veto 4.2 ns, AXI 7.6 ns) | SDC no easier than the specification | pass | pass | pass | sdc, constrained, clocks |
+| Clock skew between `core_clk` and `axi_clk` at the crossing registers | 0.3 ns | 0.195 ns | 0.271 ns | 0.186 ns | `scripts/clock_skew.tcl` |
+| SRAM clock ahead of the mean flop arrival, slow corner | 0.8 to 1.0 ns | 0.87 to 1.00 ns | 0.87 to 0.93 ns | 0.82 to 0.98 ns | `scripts/clock_skew.tcl` |
+| Core clock insertion delay and skew, slow corner | none | 3.68 ns, 0.61 ns | 3.79 ns, 0.67 ns | 3.71 ns, 0.73 ns | clocks |
+| Utilization | 52% at the start, 62% at most | 51.8%, 56.87% | 51.8%, 57.20% | 51.7%, 57.89% | `scripts/utilization.tcl` |
+| Die area (goal at RTL freeze) | 4,545,900 um2 | 4,545,899 um2 | 4,545,899 um2 | 4,545,899 um2 | goals |
+| Standard-cell area | ECO at most 5% over the frozen | 1,338,492 um2 | 1,353,230 um2 (+1.10%) | 1,383,903 um2 | goals, `scripts/eco_area.tcl` |
+| Banned cells (mux4, delay cells, buf_1) | none on the updated kit | 10,551 | 0 | 0 in the synthesized and final netlists and the final database | `scripts/eco_area.tcl`, `scripts/banned_cells.py` |
+| Pins, pin order, outline, SRAM rows | the same in every database | | unchanged by the ECO | the same | frozen, `make pins-check` |
+| Event time, workload | 512 ceil(4 / `MATCH_UNITS`) + 88 cycles | 1,082 of 1,112 cycles (3 units) | the same RTL | 570 of 600 cycles (4 units) | bench `workload`, goals |
+| Busy events, 8 and 16 full towers | none (integration notes) | 1,293 and 1,509 cycles | the same RTL | 781 and 997 cycles | bench `busy` |
+| Merged survivor to decision register | 10 cycles | 5 cycles, held by an RTL assertion | the same RTL | 5 cycles | bench |
+| Cell count, synthesized | about 32,000; the grade about 49,352 | 34,898 (+9.1%) | the same netlist | 49,352 (its planned size) | `scripts/cell_count.py` |
+| Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | the same | 100%, 99.2% | coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 in control | the same | 30 of 30, 19 of 20 | mutants |
+| Equivalence, RTL match, gate-level runs | pass | pass | pass | pass | equiv, rtl, gatesim |
+| Routing, antennas, grid, placement, macros, crossings, structure | pass | pass | pass | pass | signoff |
+| Power, workload at 118.75 MHz, typical corner | none | 46.1 mW (clock 19.1 mW) | 46.2 mW (clock 19.5 mW) | 50.6 mW (clock 19.8 mW) | power |
+| Static IR drop | 2.5% per rail | 0.09% (1.03 mV) | 0.09% (1.07 mV) | 0.08% (0.99 mV) | ir |
+| DRC (main rules) and LVS | no marker | pass | pass | pass | drc, lvs |
+| Scan shift through all 16 chains at 25 MHz | every bit out as shifted in | pass, 1,036 cycles | pass, 1,036 cycles | pass, 1,044 cycles | `scripts/scan_shift.sh` |
+| No unknown control output after reset (four-state, Icarus) | none | pass on RTL and netlist | pass on the netlist | pass on RTL and netlist | `scripts/four_state.sh` |
+| Flop resets | no asynchronous reset pin in use | pass | pass | pass | `scripts/check_flop_resets.py` |
 
-The release run's record is `runs/release_1.0.rst`, the ECO's
-`runs/late_kit_update.rst` and the hand-off's `runs/handoff.rst`.
+Outline (the same in every database): die 4,734.72 x 960.12 um (4,545,899
+um2, the limit's goal is at most 4,545,900), core 4,725.12 x 945.00 um. The
+SRAMs sit in two rows along the long edges with their pins facing the central
+band, and the hub with the fit, decision and port registers sits in the
+middle. The faster grade takes the core as fixed numbers.
 
-| Target | Limit | Frozen | ECO (updated kit) | Check |
-|---|---|---|---|---|
-| Setup, slow corner (1.08 V, 125 C), 5% OCV, 250 ps uncertainty, extracted | 0 ns at 8.421 ns | +0.600 ns | +0.922 ns | slack |
-| Setup at the typical and fast corners | 0 ns | +3.171 / +3.566 ns | +3.437 / +3.627 ns | slack |
-| Hold at the slow, typical and fast corners, 50 ps uncertainty | 0 ns | +0.119 / +0.076 / +0.024 ns | +0.081 / +0.043 / +0.006 ns | slack |
-| Slew, capacitance and fanout | Liberty and SDC | pass, SRAM `A_DOUT` held to 64 fF | pass | electrical |
-| Port budgets (tracker 3.4 ns, maps 3.8 ns, veto 4.2 ns, AXI 7.6 ns) | SDC no easier than the specification | pass | pass | sdc, constrained, clocks |
-| Clock skew between `core_clk` and `axi_clk` at the crossing registers | 0.3 ns | 0.194 ns | 0.271 ns | `scripts/clock_skew.tcl` |
-| SRAM clock ahead of the mean flop arrival, slow corner | 0.8 to 1.0 ns | 0.86 to 1.00 ns | 0.87 to 0.92 ns | `scripts/clock_skew.tcl` |
-| Core clock insertion delay and skew, slow corner | none | 3.68 ns, 0.61 ns | 3.79 ns, 0.67 ns | clocks |
-| Utilization | 52% at the start, 62% at most | 56.87% | 57.20% | `scripts/utilization.tcl` |
-| Die area (goal at RTL freeze) | 4,545,900 um2 | 4,545,899 um2 | 4,545,899 um2 | goals |
-| Standard-cell area | ECO at most 5% over the frozen | 1,338,492 um2 | 1,353,230 um2 (+1.10%) | goals, `scripts/eco_area.tcl` |
-| Banned cells (mux4, delay cells, buf_1) | none after the ECO | 10,551 | 0 | `scripts/eco_area.tcl` |
-| Macros, pins, pin order, outline, clock trees | unchanged by the ECO | | unchanged (one SRAM clock buffer fed from a later point, listed) | frozen, `scripts/eco_area.tcl`, `make pins-check` |
-| Event time, `MATCH_UNITS` = 3 | 512 x 2 + 88 = 1,112 cycles | 1,082 cycles (`event_overhead_cycles` 58) | the same RTL | bench `workload` |
-| Merged survivor to decision register | 10 cycles | 5 cycles, held by an RTL assertion | the same RTL | bench |
-| Cell count, synthesized | about 32,000 | 34,898 (+9.1%) | the same netlist | `scripts/cell_count.py` |
-| Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | the same | coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 in control | the same | mutants |
-| Equivalence, RTL match, gate-level runs | pass | pass | pass | equiv, rtl, gatesim |
-| Routing, antennas, grid, placement, macros, crossings, structure | pass | pass | pass | signoff |
-| Power, workload at 118.75 MHz, typical corner | none | 46.1 mW (clock 19.1 mW) | 46.2 mW (clock 19.5 mW) | power |
-| Static IR drop | 2.5% per rail | 0.09% (1.03 mV) | 0.09% (1.07 mV) | ir |
-| DRC (main rules) and LVS | no marker | pass | pass | drc, lvs |
-| Scan shift through all 16 chains at 25 MHz | every bit out as shifted in | pass, 1,036 cycles | pass, 1,036 cycles | `scripts/scan_shift.sh` |
-| No unknown control output after reset (four-state, Icarus) | none | pass on RTL and netlist | pass on the netlist | `scripts/four_state.sh` |
-| Flop resets | no asynchronous reset pin in use | pass | pass | `scripts/check_flop_resets.py` |
+The faster grade sets `MATCH_UNITS` to 4 through the define of its design
+file `design_mu4.json`, which lists its own lane, match unit and survivor
+buffer (`rtl/mu4/`), whose group and read selects are AND-OR on one-hot lines
+decoded once per lane. Its synthesis has no mux4 cover, and every stage reads
+the updated kit views, with sign-off's corner scaling and hold repaired to
+30 ps without delay cells (`doc/specification.rst`, section "Faster grade").
 
-Outline (frozen with the RTL, the same in both databases): die 4,734.72 x
-960.12 um (4,545,899 um2, the limit's goal is at most 4,545,900), core 4,725.12 x
-945.00 um. The SRAMs sit in two rows along the long edges with their pins
-facing the central band, and the hub with the fit, decision and port registers
-sits in the middle.
+### Release 1.0
+
+Release 1.0 is commit 81f9a12 and the run `release1`, whose frozen stages came
+over through their stamps from a clean clone of 887cf22, as
+`runs/release_1.0.rst` says. `release11` reproduced its databases and its
+sign-off figures exactly.
 
 ### Not checked, and why
 
@@ -86,9 +108,13 @@ sits in the middle.
   frozen layout with `signoff/gandak_trg_drc_extra.toml` (run `drc_extra`):
   the kit's `sg13g2_maximal.drc` ran flat on one thread for 2 hours 48
   minutes and found nothing in its 292 rules, and the main tables after it
-  found nothing either (`runs/extra_drc.rst`). That run is not part of
-  `make signoff`, and the ECO layout has not been through the extra tables.
-  The density rules are not run.
+  found nothing either (`runs/extra_drc.rst`). Run `drc_extra_eco` did the
+  same on the ECO layout (2 hours 40 minutes in the extra deck, no marker).
+  Run `drc_extra_grade1` put the first grade run's layout through them; it
+  had not finished when this was written, so it gives no result here. The
+  signed-off grade layout of `release11` differs from
+  it from the clock tree on and has been through the main tables only. These
+  runs are not part of `make signoff`. The density rules are not run.
 - The static IR drop is judged at feed points where the chip's TopMetal2
   straps are assumed to cross the block's TopMetal1 straps (one pair every
   150 um). A chip grid with another pitch needs the check again.
@@ -104,13 +130,26 @@ sits in the middle.
   changes. An assertion inside the bench kills it in simulation, but sign-off
   does not allow the bench to reach inside the design.
 - Busy events take longer than the stated event time: 1,293 cycles with 8
-  full towers and 1,509 with all 16 (bench run `busy` in `release1`,
-  `runs/busy_events.rst`), against 1,082 for the
-  physics-like workload, and `trk_ready` then stays low for all but 32 cycles
-  of each event. The specification states the event time for the sustained
-  workload and gives it against the survivor count.
-- The route stage scales its extraction by 11% against sign-off's 12%, so its
-  own figures are about 1% light. The repair rounds use 12%.
+  full towers and 1,509 with all 16 in release 1.0, 781 and 997 in the
+  faster grade (bench run `busy`, `runs/busy_events.rst`), against 1,082 and
+  570 for the physics-like workload, and `trk_ready` then stays low for all
+  but 32 cycles of each event. The specification states the event time for
+  the sustained workload and gives it against the survivor count, and the
+  integration notes give the stretches for the concentrator.
+- Release 1.0's route stage scales its extraction by 11%, resistance and
+  capacitance alike, against sign-off's 12% of the capacitance alone, so its
+  own figures are about 1% off. Its repair rounds use 12% of both. The faster
+  grade scales as sign-off does in every stage.
+- The faster grade's setup slack is 92 ps, on the merge's read of a survivor
+  buffer through the one-hot read select (`runs/worst_paths.rst`), and its
+  fast-corner hold reads 19 ps at sign-off where its last repair round read
+  30 ps. The difference of 11 ps is not explained.
+- The faster grade's clock stage carries three figures measured on its first
+  run's final database (the AXI chain aimed 0.13 ns late, the SRAM clocks
+  aimed at 0.87 ns, the reset synchronizer moved beside the AXI interface).
+  A change that moves the tree can need them measured again. Even so one
+  SRAM clock came out short and a stage after the repair rounds moved it, and
+  slot 0's two SRAM clocks sit 0.02 to 0.03 ns inside their window.
 - The ECO decodes the group selects once for each pair of select nets at the
   mux4 pins (884 decoders), not once per plane and lane as the plan had it, so
   the select nets' fanout rose and the first repair round buffered 298 of
@@ -126,35 +165,44 @@ sits in the middle.
 
 The locked limits give `cells = 64000`, a ceiling at twice the estimate,
 since synthesis settings alone move the count by half (the first synthesis
-gave 52,502). The project's own cell count check holds the synthesized
-netlist to about 32,000 (within 20%).
+gave 52,502). The project's own cell count check holds release 1.0's
+synthesized netlist to about 32,000 and the faster grade's to its first
+synthesis on the updated kit, 49,352 standard cells (41,991 logic cells and
+7,359 of ABC's buffers, which the floorplan removes), both within 20%. The
+kit update is the reason for the grade's size: without mux4 its selects are
+two-input gates (`make unit-cells` gives the count per unit).
 
 ## Status
 
-Closed, at commit 81f9a12 and run `release1` unless named:
+Closed, at the stage inputs of commit 4bb4f39 and run `release11` unless named:
 
-- The specification, interface and review table (R1 to R10, S1 to S5), the
-  reference model and the self-checking bench (12 runs, all passing), coverage
-  and mutants, and the RTL freeze at df53459.
-- The frozen database: synthesis with scan, floorplan, power grid, placement,
-  clock trees, routing, repair rounds and GDS, signed off (`full2` first, and
-  again in `release1` with the same figures).
-- The late kit update: the updated kit views and their check, the ECO on the
-  frozen database, and its sign-off with the updated corners and its own
-  targets (area at most 5% over the frozen, no banned instance).
-- The hand-off of both databases (`make handoff`), the pin orders in
-  `doc/pins` and their check, and the integration notes.
-- The kit's extra DRC tables on the frozen layout, once (run `drc_extra`, no
-  marker).
+- The specification, interface and review table (R1 to R15, S1 to S5), the
+  reference model and the self-checking bench (12 runs, all passing on both
+  grades), coverage and mutants, and the RTL freeze at df53459.
+- Release 1.0's frozen database and its ECO for the late kit update, both
+  rebuilt from an empty `build/` and signed off again with `release1`'s
+  figures (`release1` first).
+- The faster grade: four match units with one-hot selects, built on the
+  updated kit from synthesis on with release 1.0's outline, pins and SRAM
+  rows, signed off, with its own checks (no banned cell, cell count against
+  its planned size, utilization, clock skew and SRAM clock lead, scan shift,
+  four-state, flop resets).
+- The hand-off of all three databases (`make handoff`), the pin orders in
+  `doc/pins` and their check on all three, and the integration notes.
+- The kit's extra DRC tables on release 1.0's frozen and ECO layouts (runs
+  `drc_extra` and `drc_extra_eco`, no marker).
+- Worst setup and hold paths of each signed-off database (`runs/worst_paths.rst`).
 
 Open: nothing in sign-off (no `signoff/pending`). The weaknesses above stay
-listed. The ECO's fast-corner hold slack of 6 ps is the thinnest margin of
-the release, and the ECO layout has not been through the extra DRC tables.
+listed. The signed-off grade layout has not been through the extra DRC tables
+(only the first grade run's layout has). The thinnest margins are the ECO's
+fast-corner hold of 6 ps and the grade's setup of 92 ps and hold of 19 ps.
 
 ## Hand-off
 
-`make handoff` builds both databases' views into `build/handoff/frozen/` and
-`build/handoff/eco/`. They are built, not committed.
+`make handoff` builds the three databases' views into `build/handoff/frozen/`,
+`build/handoff/eco/` and `build/handoff/mu4/` (the faster grade). They are
+built, not committed.
 
 | File | Content |
 |---|---|
@@ -168,7 +216,7 @@ the release, and the ECO layout has not been through the extra DRC tables.
 
 The pin orders of the north (tracker concentrator), south (event builder) and
 west (chip integration) edges are committed in `doc/pins/`, written by
-`scripts/pin_order.tcl`. `make pins-check` writes them again from both
+`scripts/pin_order.tcl`. `make pins-check` writes them again from the three
 databases and fails on any difference. `doc/integration.rst` says what the chip
 must provide. Short excerpts of the reports are in `runs/handoff.rst`.
 
@@ -176,14 +224,14 @@ must provide. Short excerpts of the reports are in `runs/handoff.rst`.
 
 | Folder | Content |
 |---|---|
-| `rtl/` | Verilog, one module per file; top `gandak_trg.v` |
+| `rtl/` | Verilog, one module per file; top `gandak_trg.v`; the faster grade's lane, match unit and survivor buffer in `rtl/mu4/` |
 | `tb/` | self-checking testbench and its list of known misses |
 | `model/` | bit-exact reference model and the generator of the test cases |
 | `tests/cases/` | generated test inputs and expected results (`make cases`) |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | the frozen design's Tcl flow: synthesis, floorplan, grid, placement, clock tree, routing, repair rounds, finish, hand-off |
+| `flow/` | the frozen design's Tcl flow: synthesis, floorplan, grid, placement, clock tree, routing, repair rounds, finish, hand-off; the faster grade's settings and edits of each stage in `flow/gandak_trg_mu4/` |
 | `eco/` | the late kit update: updated kit views and their check, replacement of the banned cells, repair rounds |
-| `signoff/` | sign-off configurations (frozen, ECO, extra DRC), locked limits, the project's own checks |
+| `signoff/` | sign-off configurations (frozen, ECO, faster grade, extra DRC of each), locked limits, the project's own checks |
 | `scripts/` | the project's own checks and flow helpers |
 | `doc/` | specification, interface, integration notes, design review, pin orders |
 | `runs/` | run table, run records and layout pictures |
@@ -200,14 +248,16 @@ tcllib and the IHP SG13G2 PDK in `$PDK_ROOT`. Sign-off is the machine's
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks: `signoff run signoff/gandak_trg.toml --only lock,design,bench,mutants,coverage`, the ECO configuration's lock check, the kit update check and its faults, the flow through global placement, `signoff run --early` on the placed database and the floorplan check |
+| `make test` | the landing checks: `signoff run signoff/gandak_trg.toml --only lock,design,bench,mutants,coverage`, the kit update check and its faults, the faster grade's `--only lock,design,bench` and four-state run, the ECO configuration's lock check, the flow through global placement, `signoff run --early` on the placed database, the floorplan check, flop resets and four-state |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make place` | synthesis, floorplan and placement |
 | `make final` | clock tree, routing, the repair rounds on the routed database, fill, final database, netlist and GDS |
 | `make kit-update` | writes the updated kit views into `build/kit_update/` and checks them |
 | `make eco-final` | the ECO on the frozen final database, to its own final database and GDS in `build/gandak_trg_eco/` |
-| `make handoff` | the hand-off views and reports of both databases |
-| `make signoff` | both databases from a clean checkout, both sign-off runs and the project's own checks on each (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` applies the release bars; `signoff` takes the two only in separate runs) |
+| `make mu4-final` | the faster grade, synthesis to GDS, in `build/gandak_trg_mu4/` (`mu4-synth`, `mu4-place` and the other stages one at a time) |
+| `make unit-cells` | standard cells per design unit of both grades |
+| `make handoff` | the hand-off views and reports of the three databases |
+| `make signoff` | release 1.0 (frozen and ECO) and the faster grade from a clean checkout in three jobs, each configuration's sign-off with `--record` and then `--release` as soon as its database is built, and the project's own checks on each (`SIGNOFF_RUNS=""` gives one plain run of each) |
 
 `make test` is the test command. It prints one line per check and closes with a
 count of passed and failed checks.
