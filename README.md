@@ -194,8 +194,8 @@ Closed, at the stage inputs of commit 4bb4f39 and run `release11` unless named:
 - Worst setup and hold paths of each signed-off database (`runs/worst_paths.rst`).
 
 Open: nothing in sign-off (no `signoff/pending`). The weaknesses above stay
-listed. The signed-off grade layout has not been through the extra DRC tables
-(only the first grade run's layout has). The thinnest margins are the ECO's
+listed. The signed-off grade layout has not been through the extra DRC tables,
+and the run on the first grade run's layout had not finished. The thinnest margins are the ECO's
 fast-corner hold of 6 ps and the grade's setup of 92 ps and hold of 19 ps.
 
 ## Hand-off
