@@ -111,8 +111,34 @@ none of the extra rules either. The density rules were not run here.
 First grade run's layout
 ------------------------
 
-Run ``drc_extra_grade1`` started the same tables on a copy of ``grade1``'s layout
-(``faster_grade.rst``), with ``signoff/gandak_trg_mu4_drc_extra.toml``, one core, at 07:13. The
-signed-off grade layout differs from it from the clock tree on. The run had not finished when
-this record was written, so no result is recorded and the grade has been through the main
-tables only.
+Run ``drc_extra_grade1`` put a copy of ``grade1``'s layout (``faster_grade.rst``) through the
+same tables, with ``signoff/gandak_trg_mu4_drc_extra.toml``, on one core:
+
+.. code-block:: text
+
+   2026-12-25 09:54:51 +0000: Memory Usage (7835004K) : KLayout DRC run for maximum ruleSet completed in 9535.56 seconds
+   PASS  drc          3 of 3 items passed, 11128 s
+           note: density was not checked
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deck
+     - Time
+     - Markers
+   * - ``sg13g2_maximal.drc``, flat, one thread
+     - 9,536 s
+     - 0
+   * - ``ihp-sg13g2.drc``, ``nwell`` and ``nbulay``
+     - 317 s
+     - 0
+   * - ``ihp-sg13g2.drc``, front-end tables
+     - 558 s
+     - 0
+   * - ``ihp-sg13g2.drc``, back-end tables
+     - 517 s
+     - 0
+
+The signed-off grade layout of ``release11`` shares ``grade1``'s synthesis and placement but
+differs from the clock tree on (another tree, routing, repairs and one SRAM clock moved), so it
+has been through the main tables only. The density rules were not run.

@@ -283,8 +283,8 @@ What failed or went unchecked
   stage changed two clock nets, and the ``--release`` run held the database to that record.
 * ``grade1`` failed the project's clock check and one clock slew at sign-off, as above, and its
   rounds left hold at 9 ps in the flow's view. ``grade2`` fixed all three.
-* The kit's extra DRC tables ran on ``grade1``'s layout (``runs/extra_drc.rst``), not on
-  ``grade2``'s, whose clock tree, routing and repairs differ. ``grade2``'s layout has been
+* The kit's extra DRC tables ran on ``grade1``'s layout (``runs/extra_drc.rst``, no marker),
+  not on ``grade2``'s, whose clock tree, routing and repairs differ. ``grade2``'s layout has been
   through the main tables only, at sign-off.
 * The word register is not replicated per unit pair: placed timing did not ask for it.
 * The hold difference of 11 ps between the rounds and sign-off is not explained.

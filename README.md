@@ -110,9 +110,8 @@ sign-off figures exactly.
   minutes and found nothing in its 292 rules, and the main tables after it
   found nothing either (`runs/extra_drc.rst`). Run `drc_extra_eco` did the
   same on the ECO layout (2 hours 40 minutes in the extra deck, no marker).
-  Run `drc_extra_grade1` put the first grade run's layout through them; it
-  had not finished when this was written, so it gives no result here. The
-  signed-off grade layout of `release11` differs from
+  Run `drc_extra_grade1` put the first grade run's layout through them (no
+  marker, 3 hours 5 minutes). The signed-off grade layout of `release11` differs from
   it from the clock tree on and has been through the main tables only. These
   runs are not part of `make signoff`. The density rules are not run.
 - The static IR drop is judged at feed points where the chip's TopMetal2
@@ -195,7 +194,7 @@ Closed, at the stage inputs of commit 4bb4f39 and run `release11` unless named:
 
 Open: nothing in sign-off (no `signoff/pending`). The weaknesses above stay
 listed. The signed-off grade layout has not been through the extra DRC tables,
-and the run on the first grade run's layout had not finished. The thinnest margins are the ECO's
+only the first grade run's layout (no marker). The thinnest margins are the ECO's
 fast-corner hold of 6 ps and the grade's setup of 92 ps and hold of 19 ps.
 
 ## Hand-off
