@@ -45,7 +45,9 @@ checks were run again on the result, against the record of the first run:
 | `signoff/gandak_trg_eco.toml` (release 1.0, ECO on the updated kit) | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed | all pass |
 | `signoff/gandak_trg_mu4.toml` (faster grade) | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed (SIGNOFF PASS, 30 passed before the SRAM clock stage) | all pass (the SRAM clock lead failed before that stage) |
 
-The record runs wrote release 1.0's rows of `runs/signoff.csv` unchanged and
+No single `make signoff` has therefore passed with all three at 0 failed: the
+grade's last sign-off and own checks ran after that stage, outside it. The
+record runs wrote release 1.0's rows of `runs/signoff.csv` unchanged and
 added the grade's. Every figure below is from `release11`. The run's record is
 `runs/release_1.1.rst`, the grade's `runs/faster_grade.rst`, the ECO's
 `runs/late_kit_update.rst`, the worst paths `runs/worst_paths.rst` and the
