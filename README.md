@@ -196,7 +196,10 @@ Closed, at the stage inputs of commit 4bb4f39 and run `release11` unless named:
 
 Open: nothing in sign-off (no `signoff/pending`). The weaknesses above stay
 listed. The signed-off grade layout has not been through the extra DRC tables,
-only the first grade run's layout (no marker). The thinnest margins are the ECO's
+only the first grade run's layout (no marker). Release 1.1 has no single
+`make signoff` with all three configurations at 0 failed: the grade's last
+`--release` run and own checks ran after its SRAM clock stage, outside that
+run (see "Release 1.1" above). The thinnest margins are the ECO's
 fast-corner hold of 6 ps and the grade's setup of 92 ps and hold of 19 ps.
 
 ## Hand-off
