@@ -131,7 +131,17 @@ own-checks-mu4: $(MU4_GDS)
 	DESIGN_JSON=$(MU4_JSON) OWN_OUT=$(MU4_OWN_OUT) scripts/four_state.sh rtl || failed=$$((failed + 1)); \
 	OWN_OUT=$(MU4_OWN_OUT) scripts/four_state.sh $(MU4_DIR)/final/$(DESIGN).v || failed=$$((failed + 1)); \
 	scripts/check_flop_resets.py $(MU4_DIR)/final/$(DESIGN).v || failed=$$((failed + 1)); \
+	for slow in $(MU4_DIR)/route/slow.spef $(MU4_DIR)/eco/*.slow.spef; do \
+	  views=$${slow%slow.spef}; \
+	  echo "spef_corners: $${views}slow.spef, fast.spef and typ.spef"; \
+	  scripts/spef_corners.py $${views}slow.spef $${views}fast.spef $${views}typ.spef || failed=$$((failed + 1)); \
+	done; \
 	mkdir -p $(MU4_OWN_OUT); \
+	echo "fault spef_corners: the slow corner's file given for all three"; \
+	if scripts/spef_corners.py $(MU4_DIR)/eco/sram_clock.slow.spef $(MU4_DIR)/eco/sram_clock.slow.spef $(MU4_DIR)/eco/sram_clock.slow.spef \
+	    > $(MU4_OWN_OUT)/spef_corners_fault.log 2>&1; then \
+	  echo "  the check passed"; failed=$$((failed + 1)); \
+	else grep '^FAIL' $(MU4_OWN_OUT)/spef_corners_fault.log | sed 's/^/  /'; fi; \
 	echo "fault banned_cells_frozen: release 1.0's frozen netlist, with its mux4, delay and buf_1 cells"; \
 	if scripts/banned_cells.py $(SYNTH) > $(MU4_OWN_OUT)/banned_cells_frozen.log 2>&1; then \
 	    echo "  the check passed"; failed=$$((failed + 1)); \

@@ -69,11 +69,10 @@ save_stage eco/sram_clock
 # Extraction as sign-off's corners
 define_process_corner -ext_model_index 0 $rcx_rules
 extract_parasitics -ext_model_file $rcx_rules
-set scale 1.0
+# adjust_rc scales the values of the last extraction, not those of its own last call, so each
+# corner takes its factor as it is.
 foreach {corner factor} $grade_rc_scale {
-  set step [expr {$factor / $scale}]
-  adjust_rc -res_factor 1.0 -cc_factor $step -gndc_factor $step
-  set scale $factor
+  adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
   write_spef $::env(BUILD_DIR)/eco/sram_clock.$corner.spef
 }
 foreach corner {slow fast typ} {

@@ -24,15 +24,14 @@ foreach master {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 sg13g2_a
 write_verilog -remove_cells $physical $out/$design.v
 
 # Parasitics
-# The corners scale the nominal rules by the factors that the repair rounds and sign-off use.
+# The corners scale the nominal rules' capacitance by 12% and keep their resistance, as
+# sign-off's corners do. adjust_rc scales the values of the last extraction, not those of its
+# own last call, so each corner takes its factor as it is.
 set rules $::env(HANDOFF_RULES)
 define_process_corner -ext_model_index 0 $rules
 extract_parasitics -ext_model_file $rules
-set scale 1.0
 foreach {corner factor} {slow 1.12 fast 0.88 typ 1.0} {
-  set step [expr {$factor / $scale}]
-  adjust_rc -res_factor $step -cc_factor $step -gndc_factor $step
-  set scale $factor
+  adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
   write_spef $out/${design}_$corner.spef
 }
 puts "handoff: views of $::env(HANDOFF_ODB) in $out"
