@@ -170,8 +170,10 @@ extra DRC rules, as above 10,000 cells:
 
 The worst hold path after the ECO runs from ``u_hit_capture.west_beat_data[61]_reg`` to
 ``u_slot1.g_row[3].hits[61]_reg`` at the fast corner, with 6 ps to spare. The repair rounds
-read it at 22 ps, since they scale resistance with capacitance at the corners while sign-off
-scales capacitance alone. The crossing skew rose from 0.194 to 0.271 ns because the raised
+read it at 22 ps. This record first put that down to the rounds scaling resistance with
+capacitance where sign-off scales capacitance alone. ``runs/corner_scaling.rst`` shows the
+cause: the rounds' fast corner files carry 0.786 of the nominal capacitance, not 0.88, and with
+sign-off's fast file loaded in their place the rounds' own session reads 6 ps. The crossing skew rose from 0.194 to 0.271 ns because the raised
 capacitance slows the core tree's longer wires more than the AXI chain. Both stay within their
 limits, but they are the margins that the update used up.
 
