@@ -110,8 +110,8 @@ run that covers it.
    * - R14
      - The flow's own extraction and clock check stayed on the kit's original rules with 11% corner scaling, so the ECO's rounds saw wires 10% light (66 slew misses, an SRAM clock lead of 1.033 ns and a fast hold of 6 ps read as 22 ps).
      - high
-     - Every grade stage takes the updated Liberty and rules, the route stage and the clock check scale corners by 12% as sign-off does, and hold is repaired to 30 ps with ``buf_2`` and larger, no delay cell.
-     - the grade's repair-round figures beside sign-off's (``runs/faster_grade.rst``)
+     - Every grade stage takes the updated Liberty and rules, the route stage, the repair rounds and the clock check scale the capacitance by 12% at the corners as sign-off does, each corner's factor applied to the extraction itself (``adjust_rc`` scales from the last extraction, so the flow's fast file had held 0.786 of nominal), and hold is repaired to 30 ps with ``buf_2`` and larger, no delay cell.
+     - the grade's repair-round figures beside sign-off's, equal to a tenth of a ps in ``release11c`` (``runs/faster_grade.rst``, ``runs/corner_scaling.rst``), and ``scripts/spef_corners.py`` on every set of the grade's corner files in ``make own-checks-mu4``, which must fail on the slow file given for all three corners
    * - R15
      - With one road a cycle, eight full towers take 781 cycles and sixteen take 997, and the workload's 600 holds only up to about 51 survivors per event.
      - medium

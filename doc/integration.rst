@@ -58,14 +58,16 @@ block's own trees are balanced against each other at the registers that cross
 (within 0.3 ns), so the chip only has to align the edges at the two pins.
 
 An offset between the two pins comes straight off the hold slack of the
-crossing paths, in one direction or the other. On the frozen database these
-paths keep 0.10 ns of hold slack at the fast corner in both directions, on top
-of the 50 ps hold uncertainty in the constraints, and over 2.5 ns of setup
-slack at the slow corner. The ECO database keeps 0.075 ns there, since the
-kit update's capacitance slowed the two trees apart, and the faster grade
-0.092 ns. The chip must therefore
-deliver the rising edges of ``core_clk`` and ``axi_clk`` at the pins within
-0.07 ns of each other. The
+crossing paths, in one direction or the other. At the fast corner the frozen
+database keeps 0.110 ns of hold slack from ``core_clk`` to ``axi_clk`` and
+0.095 ns the other way, on top of the 50 ps hold uncertainty in the
+constraints, and over 2.5 ns of setup slack at the slow corner. The ECO
+database keeps 0.124 and 0.058 ns, since the kit update's capacitance slowed
+the two trees apart, and the faster grade 0.109 and 0.079 ns. The chip must
+therefore deliver the rising edges of ``core_clk`` and ``axi_clk`` at the pins
+within 0.05 ns of each other. The hand-offs of release 1.0 and the first run
+of release 1.1 asked for 0.07 ns: their fast-corner parasitics were scaled
+wrongly and read the ECO's figure as 0.075 ns. The
 ``crossing`` reports of the hand-off give the figure for each database.
 
 Resets
@@ -216,8 +218,9 @@ File                             Contents
 
 CORNER is ``slow`` (1.08 V, 125 C), ``typ`` (1.20 V, 25 C) or ``fast``
 (1.32 V, -40 C, with the SRAM's view at -55 C). The parasitics come from the
-kit's OpenRCX rules, with resistance and capacitance scaled by 1.12 at the slow
-corner and by 0.88 at the fast corner. The ECO and the faster grade's
+kit's OpenRCX rules, with the capacitance scaled by 1.12 at the slow corner and
+by 0.88 at the fast corner, each from the extraction itself, and the
+resistance as extracted, as sign-off scales its corners. The ECO and the faster grade's
 databases are read with the updated kit's standard-cell views and extraction
 rules, and all three with the kit's SRAM views.
 
@@ -238,26 +241,28 @@ points above. Its activity is stated in the report. Every data input toggles
 0.1 times per ``core_clk`` cycle and OpenSTA carries that through the logic,
 which gives about twice the power of the testbench's workload.
 
-The three databases give these figures in the release run ``release11``
+The three databases give these figures in the release run ``release11c``
 (slack in ns, frozen, ECO and faster grade):
 
 ======  ======  ========================  =====================  =====================
 Mode    Corner  Setup                     Hold                   Crossing hold
 ======  ======  ========================  =====================  =====================
-func    slow    0.597 / 0.918 / 0.095     0.121 / 0.085 / 0.111  0.228 / 0.125 / 0.282
-func    typ     3.131 / 3.373 / 3.158     0.068 / 0.015 / 0.024  0.127 / 0.052 / 0.147
-func    fast    3.591 / 3.621 / 3.546     0.024 / 0.022 / 0.028  0.103 / 0.075 / 0.092
-shift   slow    12.892 / 12.477 / 12.320  0.121 / 0.085 / 0.111  0.228 / 0.125 / 0.282
-shift   typ     15.408 / 15.135 / 15.007  0.068 / 0.015 / 0.024  0.127 / 0.052 / 0.147
-shift   fast    17.275 / 17.154 / 17.037  0.024 / 0.022 / 0.028  0.103 / 0.075 / 0.092
+func    slow    0.600 / 0.922 / 0.091     0.119 / 0.081 / 0.123  0.230 / 0.127 / 0.287
+func    typ     3.171 / 3.437 / 3.322     0.076 / 0.043 / 0.071  0.146 / 0.082 / 0.162
+func    fast    3.566 / 3.627 / 3.547     0.024 / 0.006 / 0.030  0.095 / 0.058 / 0.079
+shift   slow    12.926 / 12.513 / 12.365  0.119 / 0.082 / 0.123  0.230 / 0.127 / 0.287
+shift   typ     15.642 / 15.400 / 15.274  0.076 / 0.043 / 0.071  0.146 / 0.082 / 0.162
+shift   fast    17.136 / 16.999 / 16.871  0.024 / 0.006 / 0.030  0.095 / 0.058 / 0.079
 ======  ======  ========================  =====================  =====================
 
-The hand-off's extraction scales resistance and capacitance together at the
-corners, while sign-off scales the capacitance alone, so the two differ by a
-few tens of ps at the typical and fast corners. Sign-off's figures are the
-signed-off ones. At about 110 mW the worst static drop is 0.49% on VDD and
-0.18% on VSS for the frozen database, 0.50% and 0.25% for the ECO, and
-0.30% and 0.24% for the faster grade, against 2.5%.
+The setup and hold columns equal sign-off's slacks of the same databases to
+the ps. The first
+hand-off of release 1.1 scaled resistance and capacitance together and
+stepped from one corner's factor to the next, and read its typical and fast
+corners up to 47 ps off (the grade's typical hold, 0.024 for 0.071
+ns). At 106 to 120 mW the worst static drop is 0.46% on
+VDD and 0.18% on VSS for the frozen database, 0.47% and 0.24% for the ECO,
+and 0.28% and 0.22% for the faster grade, against 2.5%.
 
 Kit update at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -853,7 +853,9 @@ The grade runs release 1.0's stage scripts with its own settings and a few
 edits of each script (``flow/gandak_trg_mu4/``), so both grades follow one
 flow. Every stage reads the updated kit views. The route stage and the repair
 rounds scale the extraction's capacitance by 1.12 and 0.88 at the slow and
-fast corners and keep its resistance, as sign-off does, and the rounds repair
+fast corners, each from the extraction itself, and keep its resistance, as
+sign-off does (``make own-checks-mu4`` holds the corner files to those
+ratios), and the rounds repair
 setup and hold to 30 ps with ``sg13g2_buf_2`` and larger, since the delay cells
 and ``buf_1`` are banned. The clock stage places the core reset synchronizer
 beside the AXI register that it feeds, because it hangs on the crossing

@@ -227,6 +227,33 @@ fix of every run that changed something.
      - 0 (main rules)
      - 1.384
      - `<release_1.1.rst>`_
+   * - release11c
+     - sign-off, frozen
+     - +0.600
+     - 0.00
+     - +0.024
+     - n/a
+     - 0 (main rules)
+     - 1.338
+     - `<release_1.1.rst>`_
+   * - release11c
+     - sign-off, ECO
+     - +0.922
+     - 0.00
+     - +0.006
+     - n/a
+     - 0 (main rules)
+     - 1.353
+     - `<release_1.1.rst>`_
+   * - release11c
+     - sign-off, grade
+     - +0.091
+     - 0.00
+     - +0.030
+     - n/a
+     - 0 (main rules)
+     - 1.383
+     - `<release_1.1.rst>`_
    * - drc_extra_eco
      - extra DRC, ECO
      - n/a
@@ -252,6 +279,6 @@ configuration. ``gandak_trg_placed.png`` shows the placed design of ``place_mux4
 with scripts/layout_image.py) and ``gandak_trg_final.png`` the signed-off layout of ``full2``
 (written by the finish stage with flow/gandak_trg/layout_image.py). ``gandak_trg_eco.png`` shows the ECO's
 layout of ``release1``, and ``gandak_trg_mu4.png`` the faster grade's signed-off layout of
-``release11`` (written by the finish stage). ``signoff.csv`` holds the figures of ``release11``
+``release11c`` (written by the finish stage). ``signoff.csv`` holds the figures of ``release11c``
 for the three configurations as ``signoff run --record`` wrote them; release 1.0's rows are
 those of ``release1``, unchanged.

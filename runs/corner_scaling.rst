@@ -88,3 +88,20 @@ What changed
   figures do not depend on the flow's files and stand.
 * The project's clock check (``scripts/clock_skew.tcl``) extracts once for each corner in a
   session of its own and scales once, so it was right.
+
+Result
+------
+Run ``release11c`` (a clean ``make signoff`` at the stage inputs of 186b737, ``release_1.1.rst``)
+built the grade again from nothing with each corner scaled from the extraction. Its route stage
+gave ``release11``'s layout (the same standard-cell area, 2,577,328 um2 with the SRAMs, and setup
+-0.121 ns), since that stage repairs on global-route parasitics, but its extracted fast hold
+read -0.037 ns where ``release11``'s read -0.051 ns. The rounds then repaired against the
+corrected files: round 1 left setup +0.0914 ns and hold +0.0138 ns, round 2 sized or added 6
+cells and routed 12 nets again to reach hold +0.0301 ns, and the SRAM clock stage moved the same
+clock as before and kept both. Sign-off read setup +0.091436 ns and hold +0.03008 ns on the
+final database: the flow's view and sign-off's now agree to a tenth of a ps, and the grade keeps
+at sign-off the 30 ps hold margin that its rounds repair to.
+
+The hand-off of the frozen database, with ``views.tcl`` corrected, reads hold +0.119, +0.076
+and +0.024 ns at slow, typical and fast, sign-off's figures to the ps, where the earlier
+hand-off read +0.068 ns at typical.

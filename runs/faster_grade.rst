@@ -100,6 +100,9 @@ stages from the clock tree on were built again.
 * Extraction: sign-off's corners scale the rules' capacitance alone (``max and min RC are its
   capacitance times 1.12 and 0.88``). The grade's route stage and repair rounds, and the
   project's clock check, now keep the resistance as well, where the flow had scaled both.
+  The route stage and the rounds still stepped from one corner's factor to the next, which
+  left their fast file at 0.786 of the nominal capacitance, not 0.88 (found later,
+  ``corner_scaling.rst``).
 * Repair rounds: a round repairs until setup and hold keep 30 ps, not only until they pass.
 
 Second run, ``grade2``
@@ -157,15 +160,17 @@ Sign-off, in ``release11``, against the flow's last figures:
      - 57.89%
 
 Setup agrees to the ps. Hold reads 11 ps worse at sign-off than in the flow's view, so the
-30 ps margin of the rounds left 19 ps. The rounds time hold at the fast corner with all three
-corners loaded in one session, while sign-off loads one corner at a time, which may account for
-the rest; that was not traced further.
+30 ps margin of the rounds left 19 ps. The whole difference was later traced to the flow's
+corner files, whose fast corner held 0.786 of the nominal capacitance against sign-off's 0.88
+(``corner_scaling.rst``). With that fixed, the rounds and sign-off of ``release11c`` both read
++0.030 ns (below).
 
 Before and after
 ----------------
 
-Release 1.0's figures are those of its ECO database on the updated kit, which ``release11``
-reproduced exactly. All are sign-off's unless named.
+Release 1.0's figures are those of its ECO database on the updated kit, which ``release11`` and
+``release11c`` reproduced exactly, and the grade's those of ``release11c`` (stage inputs of
+186b737, ``release_1.1.rst``). All are sign-off's unless named.
 
 .. list-table::
    :header-rows: 1
@@ -181,19 +186,19 @@ reproduced exactly. All are sign-off's unless named.
      - 49,352 (no banned cell)
    * - Cells placed in the final database
      - 60,778
-     - 61,022
+     - 60,869
    * - Standard-cell area
      - 1,353,230 um2
-     - 1,383,903 um2 (+2.3%)
+     - 1,382,515 um2 (+2.2%)
    * - Utilization, start and final
      - 51.8%, 57.20%
-     - 51.7%, 57.89%
+     - 51.7%, 57.85%
    * - Setup at the slow, typical and fast corners
      - +0.922 / +3.437 / +3.627 ns
      - +0.092 / +3.323 / +3.547 ns
    * - Hold at the slow, typical and fast corners
      - +0.081 / +0.043 / +0.006 ns
-     - +0.120 / +0.061 / +0.019 ns
+     - +0.123 / +0.071 / +0.030 ns
    * - Core clock insertion and skew, slow corner
      - 3.79 ns, 0.67 ns
      - 3.71 ns, 0.73 ns
@@ -273,18 +278,63 @@ of a tree stage. The clock check then passed:
 The grade's ``--release`` run was made again on this database against the record of the first
 one: ``SIGNOFF PASS gandak_trg_mu4: 30 passed; not applicable: frozen, rebuilt, levels, faults``, with setup +0.092 ns, hold +0.019 ns and 50.6 mW as before.
 
+Third build, ``release11c``
+---------------------------
+
+Once the corner files were fixed (``corner_scaling.rst``), the release run ``release11c`` built
+the grade from nothing in the same ``make signoff`` as release 1.0 (``release_1.1.rst``).
+Synthesis to the route stage gave ``grade2``'s results (the same netlist and, after routing,
+the same cell area and setup slack); the rounds then repaired against the corrected files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ns)
+     - Hold (ns)
+     - Utilization
+     - Note
+   * - routed, extracted
+     - -0.121
+     - -0.037
+     - 57.7%
+     - 0 router markers, 0 antennas
+   * - repair round 1
+     - +0.091
+     - +0.014
+     - 57.9%
+     - 634 cells new, moved or resized, 0 electrical misses
+   * - repair round 2
+     - +0.091
+     - +0.030
+     - 57.9%
+     - 6 cells, 12 nets routed again
+   * - SRAM clock stage
+     - +0.091
+     - +0.030
+     - 57.9%
+     - ``u_slot0.u_lane_first``'s SRAM clock moved, 0.703 to 0.785 ns in its view
+
+Sign-off read setup +0.091436 ns and hold +0.03008 ns on the final database, the last stage's
+figures to a tenth of a ps. The project's clock check gave the same figures as for ``grade2``
+after its SRAM clock stage:
+
+.. code-block:: text
+
+   slow: SRAM clocks 0.824 to 0.976 ns ahead of the mean core flop arrival (planned 0.800 to 1.000 ns here)
+   PASS clock_skew: crossing skew at most 0.186 ns at every corner (limit 0.300 ns), SRAM clocks 0.8 to 1.0 ns early at slow, extracted parasitics
+
 What failed or went unchecked
 -----------------------------
 
 * ``grade2``'s SRAM clock lead, 0.738 to 0.975 ns against 0.8 to 1.0 ns before the SRAM clock
-  stage, 0.824 to 0.976 ns after it. The two SRAMs of slot 0 now sit 0.02 to 0.03 ns inside the
-  window, the thinnest SRAM leads of the three databases.
-* The grade's record (``runs/signoff.csv``) is that of the run before the SRAM clock stage. The
-  stage changed two clock nets, and the ``--release`` run held the database to that record.
+  stage, 0.824 to 0.976 ns after it. The stage is part of the flow since 4bb4f39, and
+  ``release11c`` ran it inside ``make signoff``. The two SRAMs of slot 0 sit 0.02 to 0.03 ns
+  inside the window, the thinnest SRAM leads of the three databases.
 * ``grade1`` failed the project's clock check and one clock slew at sign-off, as above, and its
   rounds left hold at 9 ps in the flow's view. ``grade2`` fixed all three.
-* The kit's extra DRC tables ran on ``grade1``'s layout (``runs/extra_drc.rst``, no marker),
-  not on ``grade2``'s, whose clock tree, routing and repairs differ. ``grade2``'s layout has been
-  through the main tables only, at sign-off.
+* ``grade2``'s rounds read the fast corner 11 ps optimistic, from the corner files'
+  scaling, so it kept 19 ps of hold at sign-off for the 30 ps asked. ``release11c`` keeps 30 ps.
+* The kit's extra DRC tables ran on ``grade1``'s layout (``runs/extra_drc.rst``, no marker).
+  ``release11c``'s layout goes through them in run ``drc_extra_grade``, not yet recorded.
 * The word register is not replicated per unit pair: placed timing did not ask for it.
-* The hold difference of 11 ps between the rounds and sign-off is not explained.

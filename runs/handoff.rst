@@ -1,53 +1,80 @@
-Hand-off of release 1.0
-=======================
+Hand-off of release 1.0 and 1.1
+===============================
 
-``make handoff pins-check`` ran in the release clone (run ``release1``) after both databases
-were built. It wrote the views of each database into ``build/handoff/frozen`` and
-``build/handoff/eco`` in about 8 minutes, two OpenROAD sessions of four threads side by side.
+Run ``release11c``
+------------------
 
-.. code-block:: text
+``make handoff-frozen``, ``make handoff-mu4`` and ``make handoff-eco`` (``HANDOFF_JOBS=1``, one
+OpenROAD session at a time) ran in the release clone of ``release11c`` (stage inputs of 186b737,
+``release_1.1.rst``) once each database was built, beside the sign-off runs. Each took 6 to 8
+minutes. ``make pins-check`` then compared the pin orders of all three databases with
+``doc/pins``.
 
-   PASS pins-check: north south west of both databases match doc/pins
-
-Worst slack of each mode and corner, from ``reports/timing.txt`` (the hand-off's own extraction,
-which scales resistance and capacitance together, so typical and fast differ from sign-off's
-by a few tens of ps):
+The views now scale the extraction at the corners as sign-off does: the capacitance by 1.12 at
+slow and 0.88 at fast, each from the extraction itself, and the resistance as extracted
+(``corner_scaling.rst``). Worst slack of each mode and corner, from ``reports/timing.txt``:
 
 .. code-block:: text
 
    # Worst slack in ns of build/gandak_trg/final/final.odb, extracted parasitics of each corner
    mode   corner    setup  setup_tns     hold   hold_tns crossing_hold
-   func   slow     0.597      0.000    0.121      0.000    0.228
-   func   typ      3.131      0.000    0.068      0.000    0.127
-   func   fast     3.591      0.000    0.024      0.000    0.103
-   shift  slow    12.892      0.000    0.121      0.000    0.228
-   shift  typ     15.408      0.000    0.068      0.000    0.127
-   shift  fast    17.275      0.000    0.024      0.000    0.103
+   func   slow     0.600      0.000    0.119      0.000    0.230
+   func   typ      3.171      0.000    0.076      0.000    0.146
+   func   fast     3.566      0.000    0.024      0.000    0.095
+   shift  slow    12.926      0.000    0.119      0.000    0.230
+   shift  typ     15.642      0.000    0.076      0.000    0.146
+   shift  fast    17.136      0.000    0.024      0.000    0.095
 
    # Worst slack in ns of build/gandak_trg_eco/final/final.odb, extracted parasitics of each corner
    mode   corner    setup  setup_tns     hold   hold_tns crossing_hold
-   func   slow     0.918      0.000    0.085      0.000    0.125
-   func   typ      3.373      0.000    0.015      0.000    0.052
-   func   fast     3.621      0.000    0.022      0.000    0.075
-   shift  slow    12.477      0.000    0.085      0.000    0.125
-   shift  typ     15.135      0.000    0.015      0.000    0.052
-   shift  fast    17.154      0.000    0.022      0.000    0.075
+   func   slow     0.922      0.000    0.081      0.000    0.127
+   func   typ      3.437      0.000    0.043      0.000    0.082
+   func   fast     3.627      0.000    0.006      0.000    0.058
+   shift  slow    12.513      0.000    0.082      0.000    0.127
+   shift  typ     15.400      0.000    0.043      0.000    0.082
+   shift  fast    16.999      0.000    0.006      0.000    0.058
+
+   # Worst slack in ns of build/gandak_trg_mu4/final/final.odb, extracted parasitics of each corner
+   mode   corner    setup  setup_tns     hold   hold_tns crossing_hold
+   func   slow     0.091      0.000    0.123      0.000    0.287
+   func   typ      3.322      0.000    0.071      0.000    0.162
+   func   fast     3.547      0.000    0.030      0.000    0.079
+   shift  slow    12.365      0.000    0.123      0.000    0.287
+   shift  typ     15.274      0.000    0.071      0.000    0.162
+   shift  fast    16.871      0.000    0.030      0.000    0.079
+
+Setup and hold equal sign-off's figures of the same run at every corner and mode to the ps.
+The earlier hand-offs (``release1`` and ``release11``) scaled resistance and capacitance
+together and stepped from one corner's factor to the next, so their typical and fast reports
+were off: the grade's typical hold read 0.024 ns for 0.071, the ECO's 0.015 for 0.043, and the
+ECO's crossing hold at fast 0.075 ns for 0.058.
 
 Static IR drop at the typical corner, ``reports/ir_VDD.txt`` of the ECO database:
 
 .. code-block:: text
 
-   # Activity: data inputs toggle 0.1 times per core_clk cycle (duty 0.5), propagated by OpenSTA; 110.1 mW
+   # Activity: data inputs toggle 0.1 times per core_clk cycle (duty 0.5), propagated by OpenSTA; 106.0 mW
    # Feed points: 378 TopMetal1 points from signoff/gandak_trg.power.toml, 2.2 um squares
-   Worstcase IR drop: 5.99e-03 V
-   Percentage drop  : 0.50 %
+   Worstcase IR drop: 5.65e-03 V
+   Percentage drop  : 0.47 %
 
-The frozen database reads 0.49% on VDD and 0.18% on VSS, the ECO 0.50% and 0.25%. Sign-off's
-own IR check, on the bench's workload activity (46 mW), reads about 0.09% for both. The
-hand-off's activity is a stated vector-free assumption at about twice that power, so its drop
-is the more pessimistic one.
+The frozen database reads 0.46% on VDD and 0.18% on VSS (107.5 mW), the ECO 0.47% and 0.24%
+(106.0 mW), and the faster grade 0.28% and 0.22% (120.1 mW). Sign-off's own IR check, on the
+bench's workload activity (46 to 51 mW), reads about 0.08% to 0.09%. The hand-off's activity is
+a stated vector-free assumption at over twice that power, so its drop is the more pessimistic
+one.
 
-The crossing paths between ``core_clk`` and ``axi_clk`` keep 0.075 ns of hold slack at the
-fast corner in the ECO database, against 0.103 ns in the frozen one, so the integration notes
-ask for the two clocks' edges within 0.07 ns at the pins. The timing models cover the
-functional mode only, and list VDD and VSS as plain pins without timing.
+The crossing paths between ``core_clk`` and ``axi_clk`` keep 0.058 ns of hold slack at the
+fast corner in the ECO database (from ``axi_clk`` to ``core_clk``; 0.124 ns the other way),
+0.095 ns in the frozen one and 0.079 ns in the grade, so the integration notes now ask for the
+two clocks' edges within 0.05 ns at the pins, where they asked for 0.07 ns on the earlier
+figures. The timing models cover the functional mode only, and list VDD and VSS as plain pins
+without timing.
+
+Run ``release1``
+----------------
+
+``make handoff pins-check`` ran in the release clone of ``release1`` after both databases were
+built. It wrote the views of each database into ``build/handoff/frozen`` and
+``build/handoff/eco`` in about 8 minutes, two OpenROAD sessions of four threads side by side,
+and ``make pins-check`` passed. Its timing figures are superseded by those above.

@@ -378,25 +378,30 @@ ns (MET).
 Faster grade
 ------------
 
-The excerpts come from the ``--record`` run of ``signoff/gandak_trg_mu4.toml`` in ``release11``
-(``runs/release_1.1.rst``), whose output the release clone keeps as
-``build/signoff/gandak_trg_mu4_record``. The ``--release`` run that followed judged the same
-database.
+The excerpts come from the ``--release`` run of ``signoff/gandak_trg_mu4.toml`` in
+``release11c`` (stage inputs of 186b737, ``runs/release_1.1.rst``), whose output the release
+clone keeps as ``build/signoff/gandak_trg_mu4``. The ``--record`` run before it read the same
+slacks.
 
 The worst setup path is the merge's read of a survivor buffer: from the merge index through the
 lane's one-hot read-select decode and the buffer's AND-OR of its 28 entries into the SRAM
 address register, the path that had missed by 0.263 ns after routing in ``grade1``. The worst
-hold path of both modes is a scan path between two survivor-buffer entries, from one buffer's
-gated clock to the other's, which arrives 0.29 ns later, with one hold buffer on it.
+hold path of both modes is a scan path from a hit register of slot 2, clocked through its row's
+clock gate, to the slot's ``first_valid`` register, whose clock arrives 0.26 ns later, with one
+``sg13g2_buf_2`` on it. In ``release11`` the worst hold path was a scan path between two
+survivor-buffer entries at 19 ps; the repair rounds now see the fast corner as sign-off does
+(``runs/corner_scaling.rst``), and that path is no longer the worst. In the shift mode the
+worst setup path is the core reset pin into the AXI interface under the shift constraints'
+30 ns bound.
 
-.. written by scripts/path_excerpt.py from build/signoff/gandak_trg_mu4_record
+.. written by scripts/path_excerpt.py from build/signoff/gandak_trg_mu4
 
 func setup at slow_1p08V_125C
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 From ``u_slot1.u_lane_second.merge_index[0]_reg`` (core_clk) to
 ``u_slot1.u_lane_second.sram_address[6]_reg`` (core_clk), path group ``core_clk``: data arrival
-11.2751 ns, required 11.3667 ns, slack 0.0917 ns (MET).
+11.2753 ns, required 11.3667 ns, slack 0.0914 ns (MET).
 
 .. code-block:: text
 
@@ -405,26 +410,26 @@ From ``u_slot1.u_lane_second.merge_index[0]_reg`` (core_clk) to
                                  0.0000    0.0000   clock core_clk (rise edge)
                                  0.0000    0.0000   clock source latency
                                                     ... 31 clock network lines ...
-                       0.0429    0.0018    3.9889 ^ u_slot1.u_lane_second.merge_index[0]_reg/CLK (sg13g2_sdfrbpq_1)
-        6   25.2990    0.1481    0.4321    4.4210 v u_slot1.u_lane_second.merge_index[0]_reg/Q (sg13g2_sdfrbpq_1)
-        3   20.6726    0.1604    0.1936    4.6146 ^ _44315_/Y (sg13g2_inv_1)
-        1    7.9102    0.0841    0.1193    4.7339 v _44329_/Y (sg13g2_nor2_1)
-        4   16.9097    0.1222    0.1385    4.8723 ^ _44330_/Y (sg13g2_inv_1)
-        1    3.3454    0.0753    0.0819    4.9542 v _44369_/Y (sg13g2_nor2_1)
-        4   19.5201    0.1371    0.1468    5.1010 ^ _44370_/Y (sg13g2_inv_1)
-        1   10.1919    0.0917    0.1247    5.2257 v _44449_/Y (sg13g2_nor2_1)
-        5   71.6152    0.1947    0.2854    5.5111 v fanout165/X (sg13g2_buf_2)
-        6   82.4577    0.2229    0.3568    5.8679 v fanout164/X (sg13g2_buf_2)
-        8   67.5142    0.1859    0.3454    6.2133 v fanout163/X (sg13g2_buf_2)
-        1    6.5576    0.1495    0.1999    6.4131 ^ _44726_/Y (sg13g2_a22oi_1)
-        1   16.2615    0.3447    0.3611    6.7743 v _44730_/Y (sg13g2_nand4_1)
-        1   22.1955    0.3378    0.4654    7.2396 v _44734_/Y (sg13g2_nand3b_1)
-        1   21.0293    0.6283    0.6341    7.8737 ^ _44735_/Y (sg13g2_nor4_1)
-        1   22.8034    0.5354    0.6574    8.5311 v _44741_/Y (sg13g2_nand4_1)
-        3   76.2045    1.1714    1.1837    9.7147 ^ _44770_/Y (sg13g2_o21ai_1)
-        1   95.0925    1.3628    1.5393   11.2540 v _44775_/Y (sg13g2_nand3_1)
-                       1.3635    0.0210   11.2751 v u_slot1.u_lane_second.sram_address[6]_reg/D (sg13g2_sdfrbpq_1)
-                                          11.2751   data arrival time
+                       0.0429    0.0018    3.9891 ^ u_slot1.u_lane_second.merge_index[0]_reg/CLK (sg13g2_sdfrbpq_1)
+        6   25.2990    0.1481    0.4321    4.4212 v u_slot1.u_lane_second.merge_index[0]_reg/Q (sg13g2_sdfrbpq_1)
+        3   20.6726    0.1604    0.1936    4.6148 ^ _44315_/Y (sg13g2_inv_1)
+        1    7.9102    0.0841    0.1193    4.7341 v _44329_/Y (sg13g2_nor2_1)
+        4   16.9097    0.1222    0.1385    4.8725 ^ _44330_/Y (sg13g2_inv_1)
+        1    3.3454    0.0753    0.0819    4.9544 v _44369_/Y (sg13g2_nor2_1)
+        4   19.5201    0.1371    0.1468    5.1012 ^ _44370_/Y (sg13g2_inv_1)
+        1   10.1919    0.0917    0.1247    5.2259 v _44449_/Y (sg13g2_nor2_1)
+        5   71.6152    0.1947    0.2854    5.5113 v fanout165/X (sg13g2_buf_2)
+        6   82.4577    0.2229    0.3568    5.8681 v fanout164/X (sg13g2_buf_2)
+        8   67.5142    0.1859    0.3454    6.2135 v fanout163/X (sg13g2_buf_2)
+        1    6.5576    0.1495    0.1999    6.4133 ^ _44726_/Y (sg13g2_a22oi_1)
+        1   16.2615    0.3447    0.3611    6.7745 v _44730_/Y (sg13g2_nand4_1)
+        1   22.1955    0.3378    0.4654    7.2398 v _44734_/Y (sg13g2_nand3b_1)
+        1   21.0293    0.6283    0.6341    7.8739 ^ _44735_/Y (sg13g2_nor4_1)
+        1   22.8034    0.5354    0.6574    8.5313 v _44741_/Y (sg13g2_nand4_1)
+        3   76.2045    1.1714    1.1837    9.7149 ^ _44770_/Y (sg13g2_o21ai_1)
+        1   95.0925    1.3628    1.5393   11.2542 v _44775_/Y (sg13g2_nand3_1)
+                       1.3635    0.0210   11.2753 v u_slot1.u_lane_second.sram_address[6]_reg/D (sg13g2_sdfrbpq_1)
+                                          11.2753   data arrival time
 
                                  8.4210    8.4210   clock core_clk (rise edge)
                                  0.0000    8.4210   clock source latency
@@ -436,16 +441,15 @@ From ``u_slot1.u_lane_second.merge_index[0]_reg`` (core_clk) to
                                           11.3667   data required time
    -------------------------------------------------------------------------------------
                                           11.3667   data required time
-                                         -11.2751   data arrival time
+                                         -11.2753   data arrival time
    -------------------------------------------------------------------------------------
-                                           0.0917   slack (MET)
+                                           0.0914   slack (MET)
 
 func hold at fast_1p32V_m40C
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From ``u_slot3.u_lane_second.u_buffer_b.entries[136]_reg`` (core_clk) to
-``u_slot3.u_lane_second.u_buffer_a.entries[252]_reg`` (core_clk), path group ``core_clk``: data
-arrival 1.6180 ns, required 1.5987 ns, slack 0.0193 ns (MET).
+From ``u_slot2.g_row[6].hits[0]_reg`` (core_clk) to ``u_slot2.first_valid_reg`` (core_clk),
+path group ``core_clk``: data arrival 1.6235 ns, required 1.5935 ns, slack 0.0301 ns (MET).
 
 .. code-block:: text
 
@@ -453,80 +457,77 @@ arrival 1.6180 ns, required 1.5987 ns, slack 0.0193 ns (MET).
    -------------------------------------------------------------------------------------
                                  0.0000    0.0000   clock core_clk (rise edge)
                                  0.0000    0.0000   clock source latency
-                                                    ... 22 clock network lines ...
-        1   25.2626    0.0713    0.0999    1.2950 ^ u_slot3.u_lane_second.u_buffer_b.g_entry[17].u_gate.u_gate/GCLK (sg13g2_slgcp_1)
-                                                    ... 2 clock network lines ...
-                       0.0361    0.0043    1.4345 ^ u_slot3.u_lane_second.u_buffer_b.entries[136]_reg/CLK (sg13g2_sdfrbpq_1)
-        2    7.8369    0.0288    0.1360    1.5704 v u_slot3.u_lane_second.u_buffer_b.entries[136]_reg/Q (sg13g2_sdfrbpq_1)
-        1    4.4526    0.0143    0.0475    1.6179 v hold8067/X (sg13g2_buf_2)
-                       0.0143    0.0002    1.6180 v u_slot3.u_lane_second.u_buffer_a.entries[252]_reg/SCD (sg13g2_sdfrbpq_1)
-                                           1.6180   data arrival time
+                                                    ... 20 clock network lines ...
+        1   38.2196    0.1045    0.1191    1.2004 ^ u_slot2.g_row[6].u_gate.u_gate/GCLK (sg13g2_slgcp_1)
+                                                    ... 3 clock network lines ...
+                       0.0235    0.0037    1.4416 ^ u_slot2.g_row[6].hits[0]_reg/CLK (sg13g2_sdfrbpq_1)
+        2    8.4054    0.0299    0.1326    1.5742 v u_slot2.g_row[6].hits[0]_reg/Q (sg13g2_sdfrbpq_1)
+        1    5.7900    0.0156    0.0489    1.6231 v hold8382/X (sg13g2_buf_2)
+                       0.0156    0.0004    1.6235 v u_slot2.first_valid_reg/SCD (sg13g2_sdfrbpq_1)
+                                           1.6235   data arrival time
 
                                  0.0000    0.0000   clock core_clk (rise edge)
                                  0.0000    0.0000   clock source latency
-                                                    ... 22 clock network lines ...
-        1   57.9382    0.1552    0.1671    1.5325 ^ u_slot3.u_lane_second.u_buffer_a.g_entry[8].u_gate.u_gate/GCLK (sg13g2_slgcp_1)
-                                                    ... 2 clock network lines ...
-                       0.0450    0.0064    1.7238 ^ u_slot3.u_lane_second.u_buffer_a.entries[252]_reg/CLK (sg13g2_sdfrbpq_1)
-                                 0.0500    1.7738   clock uncertainty
-                                -0.0873    1.6865   clock reconvergence pessimism
-                                -0.0877    1.5987   library hold time
-                                           1.5987   data required time
+                                                    ... 31 clock network lines ...
+                       0.0201    0.0012    1.6980 ^ u_slot2.first_valid_reg/CLK (sg13g2_sdfrbpq_1)
+                                 0.0500    1.7480   clock uncertainty
+                                -0.0625    1.6855   clock reconvergence pessimism
+                                -0.0921    1.5935   library hold time
+                                           1.5935   data required time
    -------------------------------------------------------------------------------------
-                                           1.5987   data required time
-                                          -1.6180   data arrival time
+                                           1.5935   data required time
+                                          -1.6235   data arrival time
    -------------------------------------------------------------------------------------
-                                           0.0193   slack (MET)
+                                           0.0301   slack (MET)
 
 shift setup at slow_1p08V_125C
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 From ``core_rst_n`` (core_clk) to ``s_axi_arready_reg`` (axi_clk), path group ``path delay``:
-data arrival 17.2721 ns, required 29.6381 ns, slack 12.3660 ns (MET).
+data arrival 17.2734 ns, required 29.6381 ns, slack 12.3647 ns (MET).
 
 .. code-block:: text
 
    Fanout       Cap      Slew     Delay      Time   Description
    -------------------------------------------------------------------------------------
-                                                    ... 25 clock network lines ...
-        1   32.9143    0.2181    0.2992    3.5332 ^ u_slot1.u_lane_first.u_buffer_a.g_entry[21].u_gate.u_gate/GCLK (sg13g2_slgcp_1)
+                                                    ... 26 clock network lines ...
+        1   16.5818    0.1208    0.2083    3.5737 ^ u_slot1.u_lane_first.u_buffer_a.g_entry[5].u_gate.u_gate/GCLK (sg13g2_slgcp_1)
                                                     ... 2 clock network lines ...
-                       0.0709    0.0072    3.8938 ^ u_slot1.u_lane_first.u_buffer_a.entries[88]_reg/CLK (sg13g2_sdfrbpq_1)
-                                10.0000   13.8938 ^ input external delay
-        1   45.4295    0.0932    0.0641   13.9579 ^ core_rst_n (in)
-        1   45.9485    0.0558    0.1586   14.1165 ^ wire12348/X (sg13g2_buf_8)
-        1   69.7099    0.0735    0.1548   14.2713 ^ wire12347/X (sg13g2_buf_8)
-        1   63.9762    0.0457    0.1550   14.4263 ^ wire7337/X (sg13g2_buf_16)
-        1   47.9217    0.0978    0.2037   14.6300 ^ wire11900/X (sg13g2_buf_4)
-        1   80.6371    0.0830    0.1850   14.8150 ^ wire11899/X (sg13g2_buf_8)
-        1   85.7507    0.0870    0.1904   15.0054 ^ wire11898/X (sg13g2_buf_8)
-        1   53.0102    0.0612    0.1813   15.1868 ^ wire11897/X (sg13g2_buf_8)
-        2   60.8179    0.0667    0.1579   15.3447 ^ wire11896/X (sg13g2_buf_8)
-        2  119.5082    0.5778    0.5163   15.8610 v _70280_/Y (sg13g2_a21oi_2)
-        2  113.6871    0.1176    0.3753   16.2363 v wire10235/X (sg13g2_buf_8)
-        1   60.1520    0.0445    0.2003   16.4366 v wire1465/X (sg13g2_buf_16)
-        2   86.0604    0.0783    0.1669   16.6035 v wire9868/X (sg13g2_buf_8)
-        3   72.2900    0.0694    0.1835   16.7870 v wire9867/X (sg13g2_buf_8)
-        3   11.8924    0.2485    0.2818   17.0689 v _70281_/Y (sg13g2_nand3b_1)
-        1    7.9867    0.1591    0.2028   17.2716 ^ _70283_/Y (sg13g2_nor2_1)
-                       0.1591    0.0005   17.2721 ^ s_axi_arready_reg/D (sg13g2_sdfrbpq_1)
-                                          17.2721   data arrival time
+                       0.0715    0.0043    3.8939 ^ u_slot1.u_lane_first.u_buffer_a.entries[289]_reg/CLK (sg13g2_sdfrbpq_1)
+                                10.0000   13.8939 ^ input external delay
+        1   45.4295    0.0932    0.0641   13.9580 ^ core_rst_n (in)
+        1   45.9255    0.0558    0.1586   14.1166 ^ wire12348/X (sg13g2_buf_8)
+        1   69.7099    0.0735    0.1548   14.2714 ^ wire12347/X (sg13g2_buf_8)
+        1   63.9778    0.0457    0.1550   14.4264 ^ wire7337/X (sg13g2_buf_16)
+        1   48.4620    0.0987    0.2043   14.6307 ^ wire11900/X (sg13g2_buf_4)
+        1   80.6360    0.0831    0.1856   14.8163 ^ wire11899/X (sg13g2_buf_8)
+        1   85.7401    0.0870    0.1904   15.0067 ^ wire11898/X (sg13g2_buf_8)
+        1   53.0102    0.0612    0.1813   15.1880 ^ wire11897/X (sg13g2_buf_8)
+        2   60.8163    0.0667    0.1579   15.3460 ^ wire11896/X (sg13g2_buf_8)
+        2  119.5082    0.5779    0.5163   15.8623 v _70280_/Y (sg13g2_a21oi_2)
+        2  113.6877    0.1176    0.3753   16.2375 v wire10235/X (sg13g2_buf_8)
+        1   60.1520    0.0445    0.2003   16.4378 v wire1465/X (sg13g2_buf_16)
+        2   86.0514    0.0783    0.1669   16.6048 v wire9868/X (sg13g2_buf_8)
+        3   72.3000    0.0694    0.1835   16.7883 v wire9867/X (sg13g2_buf_8)
+        3   11.8924    0.2485    0.2818   17.0701 v _70281_/Y (sg13g2_nand3b_1)
+        1    7.9867    0.1591    0.2028   17.2729 ^ _70283_/Y (sg13g2_nor2_1)
+                       0.1591    0.0005   17.2734 ^ s_axi_arready_reg/D (sg13g2_sdfrbpq_1)
+                                          17.2734   data arrival time
 
                                 30.0000   30.0000   max_delay
                                 -0.3619   29.6381   library setup time
                                           29.6381   data required time
    -------------------------------------------------------------------------------------
                                           29.6381   data required time
-                                         -17.2721   data arrival time
+                                         -17.2734   data arrival time
    -------------------------------------------------------------------------------------
-                                          12.3660   slack (MET)
+                                          12.3647   slack (MET)
 
 shift hold at fast_1p32V_m40C
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From ``u_slot3.u_lane_second.u_buffer_b.entries[136]_reg`` (core_clk) to
-``u_slot3.u_lane_second.u_buffer_a.entries[252]_reg`` (core_clk), path group ``core_clk``: data
-arrival 1.6181 ns, required 1.5987 ns, slack 0.0193 ns (MET).
+From ``u_slot2.g_row[6].hits[0]_reg`` (core_clk) to ``u_slot2.first_valid_reg`` (core_clk),
+path group ``core_clk``: data arrival 1.6235 ns, required 1.5935 ns, slack 0.0301 ns (MET).
 
 .. code-block:: text
 
@@ -534,27 +535,25 @@ arrival 1.6181 ns, required 1.5987 ns, slack 0.0193 ns (MET).
    -------------------------------------------------------------------------------------
                                  0.0000    0.0000   clock core_clk (rise edge)
                                  0.0000    0.0000   clock source latency
-                                                    ... 22 clock network lines ...
-        1   25.2626    0.0713    0.0999    1.2950 ^ u_slot3.u_lane_second.u_buffer_b.g_entry[17].u_gate.u_gate/GCLK (sg13g2_slgcp_1)
-                                                    ... 2 clock network lines ...
-                       0.0361    0.0043    1.4345 ^ u_slot3.u_lane_second.u_buffer_b.entries[136]_reg/CLK (sg13g2_sdfrbpq_1)
-        2    7.8369    0.0288    0.1360    1.5704 v u_slot3.u_lane_second.u_buffer_b.entries[136]_reg/Q (sg13g2_sdfrbpq_1)
-        1    4.4526    0.0143    0.0475    1.6179 v hold8067/X (sg13g2_buf_2)
-                       0.0143    0.0002    1.6181 v u_slot3.u_lane_second.u_buffer_a.entries[252]_reg/SCD (sg13g2_sdfrbpq_1)
-                                           1.6181   data arrival time
+                                                    ... 20 clock network lines ...
+        1   38.2196    0.1045    0.1191    1.2004 ^ u_slot2.g_row[6].u_gate.u_gate/GCLK (sg13g2_slgcp_1)
+                                                    ... 3 clock network lines ...
+                       0.0235    0.0037    1.4416 ^ u_slot2.g_row[6].hits[0]_reg/CLK (sg13g2_sdfrbpq_1)
+        2    8.4054    0.0299    0.1326    1.5742 v u_slot2.g_row[6].hits[0]_reg/Q (sg13g2_sdfrbpq_1)
+        1    5.7900    0.0156    0.0489    1.6232 v hold8382/X (sg13g2_buf_2)
+                       0.0156    0.0004    1.6235 v u_slot2.first_valid_reg/SCD (sg13g2_sdfrbpq_1)
+                                           1.6235   data arrival time
 
                                  0.0000    0.0000   clock core_clk (rise edge)
                                  0.0000    0.0000   clock source latency
-                                                    ... 22 clock network lines ...
-        1   57.9382    0.1552    0.1671    1.5325 ^ u_slot3.u_lane_second.u_buffer_a.g_entry[8].u_gate.u_gate/GCLK (sg13g2_slgcp_1)
-                                                    ... 2 clock network lines ...
-                       0.0450    0.0064    1.7238 ^ u_slot3.u_lane_second.u_buffer_a.entries[252]_reg/CLK (sg13g2_sdfrbpq_1)
-                                 0.0500    1.7738   clock uncertainty
-                                -0.0873    1.6865   clock reconvergence pessimism
-                                -0.0877    1.5987   library hold time
-                                           1.5987   data required time
+                                                    ... 31 clock network lines ...
+                       0.0201    0.0012    1.6980 ^ u_slot2.first_valid_reg/CLK (sg13g2_sdfrbpq_1)
+                                 0.0500    1.7480   clock uncertainty
+                                -0.0625    1.6855   clock reconvergence pessimism
+                                -0.0921    1.5935   library hold time
+                                           1.5935   data required time
    -------------------------------------------------------------------------------------
-                                           1.5987   data required time
-                                          -1.6181   data arrival time
+                                           1.5935   data required time
+                                          -1.6235   data arrival time
    -------------------------------------------------------------------------------------
-                                           0.0193   slack (MET)
+                                           0.0301   slack (MET)

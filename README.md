@@ -17,55 +17,45 @@ databases, each signed off.
 
 ## Release 1.1
 
-Release 1.1 is the run `release11`, whose stage inputs are those of commit
-4bb4f39 (later commits add records and documents only), made in one clone
-whose `build/` was empty at the start. The clone began at 881f547, where
-`make final eco-final` rebuilt release 1.0 from nothing: its synthesized
-netlist (MD5 `ef897cfab8f1508e69b1ff6bdfe4a1b6`), final netlists and DEFs,
-frozen and ECO, are byte-identical to those of `release1`, and the
-synthesized netlist was the same again at 04adc65, once the top took
-`MATCH_UNITS` from a define. The grade's stages were built in the same clone
-as their inputs landed (`runs/faster_grade.rst`): synthesis to placement at
-439e2ef, the clock tree at 04adc65, routing and the repair rounds at 40f4b5e,
-and the SRAM clock stage and GDS at 4bb4f39. `make signoff`, started at 04adc65 with the
-Makefile of 40f4b5e, took the built stages over through their
-stamps, built the grade's clock tree onward, and ran each configuration with
-`--record` and then `--release`, side by side, then the project's own checks
-on each database. It took 1 hour 45 minutes, the grade's clock tree to GDS
-included, and closed with `signoff: 1 failed`: the grade's SRAM clock lead,
-0.738 to 0.975 ns at the slow corner against 0.8 to 1.0 ns. Commit 4bb4f39
-added a stage after the grade's repair rounds that takes an SRAM clock left
-short at extraction to the tree point one stage earlier. `make mu4-final`
-then redid that stage and the GDS, and the grade's `--release` run and own
-checks were run again on the result, against the record of the first run:
+Release 1.1 is the run `release11c`: one `make signoff` in a clone of commit
+180d049 (stage inputs those of 186b737; later commits add records and
+documents only) whose `build/` was empty at the start. It rebuilt release
+1.0's frozen and ECO databases and the faster grade from nothing, the
+configurations side by side, ran each with `--record` and then `--release`
+as soon as its database was built, then the project's own checks on each, in
+3 hours 1 minute, and closed with `signoff: 0 failed`:
 
 | Configuration | `--record` | `--release` | Own checks |
 |---|---|---|---|
-| `signoff/gandak_trg.toml` (release 1.0, frozen) | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | all pass |
-| `signoff/gandak_trg_eco.toml` (release 1.0, ECO on the updated kit) | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed | all pass |
-| `signoff/gandak_trg_mu4.toml` (faster grade) | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed (SIGNOFF PASS, 30 passed before the SRAM clock stage) | all pass (the SRAM clock lead failed before that stage) |
+| `signoff/gandak_trg.toml` (release 1.0, frozen) | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | 0 failed |
+| `signoff/gandak_trg_eco.toml` (release 1.0, ECO on the updated kit) | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed | 0 failed |
+| `signoff/gandak_trg_mu4.toml` (faster grade) | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | 0 failed |
 
-No single `make signoff` has therefore passed with all three at 0 failed: the
-grade's last sign-off and own checks ran after that stage, outside it. The
-record runs wrote release 1.0's rows of `runs/signoff.csv` unchanged and
-added the grade's. Every figure below is from `release11`. The run's record is
-`runs/release_1.1.rst`, the grade's `runs/faster_grade.rst`, the ECO's
-`runs/late_kit_update.rst`, the worst paths `runs/worst_paths.rst` and the
-hand-off's `runs/handoff.rst`.
+Release 1.0's synthesized netlist (MD5 `ef897cfab8f1508e69b1ff6bdfe4a1b6`)
+and its final netlists and DEFs, frozen and ECO, are byte-identical to those
+of `release1`, and the record runs wrote release 1.0's rows of
+`runs/signoff.csv` unchanged and renewed the grade's. Every figure below is
+from `release11c`. The run's record is `runs/release_1.1.rst`, the grade's
+`runs/faster_grade.rst`, the ECO's `runs/late_kit_update.rst`, the corner
+files' fix `runs/corner_scaling.rst`, the worst paths `runs/worst_paths.rst`
+and the hand-off's `runs/handoff.rst`. The first release run, `release11`,
+closed with `signoff: 1 failed` (the grade's SRAM clock lead), and its grade
+kept 19 ps of hold at sign-off for the 30 ps its rounds repaired to; both
+causes are fixed in the flow (`runs/release_1.1.rst`).
 
 | Target | Limit | Frozen | ECO (updated kit) | Faster grade (updated kit) | Check |
 |---|---|---|---|---|---|
-| Setup, slow corner (1.08 V, 125 C), 5% OCV, 250 ps uncertainty, extracted | 0 ns at 8.421 ns | +0.600 ns | +0.922 ns | +0.092 ns | slack |
-| Setup at the typical and fast corners | 0 ns | +3.171 / +3.566 ns | +3.437 / +3.627 ns | +3.323 / +3.547 ns | slack |
-| Hold at the slow, typical and fast corners, 50 ps uncertainty | 0 ns | +0.119 / +0.076 / +0.024 ns | +0.081 / +0.043 / +0.006 ns | +0.120 / +0.061 / +0.019 ns | slack |
+| Setup, slow corner (1.08 V, 125 C), 5% OCV, 250 ps uncertainty, extracted | 0 ns at 8.421 ns | +0.600 ns | +0.922 ns | +0.091 ns | slack |
+| Setup at the typical and fast corners | 0 ns | +3.171 / +3.566 ns | +3.437 / +3.627 ns | +3.322 / +3.547 ns | slack |
+| Hold at the slow, typical and fast corners, 50 ps uncertainty | 0 ns | +0.119 / +0.076 / +0.024 ns | +0.081 / +0.043 / +0.006 ns | +0.123 / +0.071 / +0.030 ns | slack |
 | Slew, capacitance and fanout | Liberty and SDC | pass, SRAM `A_DOUT` held to 64 fF | pass | pass | electrical, clocks |
 | Port budgets (tracker 3.4 ns, maps 3.8 ns, veto 4.2 ns, AXI 7.6 ns) | SDC no easier than the specification | pass | pass | pass | sdc, constrained, clocks |
 | Clock skew between `core_clk` and `axi_clk` at the crossing registers | 0.3 ns | 0.195 ns | 0.271 ns | 0.186 ns | `scripts/clock_skew.tcl` |
 | SRAM clock ahead of the mean flop arrival, slow corner | 0.8 to 1.0 ns | 0.87 to 1.00 ns | 0.87 to 0.93 ns | 0.82 to 0.98 ns | `scripts/clock_skew.tcl` |
 | Core clock insertion delay and skew, slow corner | none | 3.68 ns, 0.61 ns | 3.79 ns, 0.67 ns | 3.71 ns, 0.73 ns | clocks |
-| Utilization | 52% at the start, 62% at most | 51.8%, 56.87% | 51.8%, 57.20% | 51.7%, 57.89% | `scripts/utilization.tcl` |
+| Utilization | 52% at the start, 62% at most | 51.8%, 56.87% | 51.8%, 57.20% | 51.7%, 57.85% | `scripts/utilization.tcl` |
 | Die area (goal at RTL freeze) | 4,545,900 um2 | 4,545,899 um2 | 4,545,899 um2 | 4,545,899 um2 | goals |
-| Standard-cell area | ECO at most 5% over the frozen | 1,338,492 um2 | 1,353,230 um2 (+1.10%) | 1,383,903 um2 | goals, `scripts/eco_area.tcl` |
+| Standard-cell area | ECO at most 5% over the frozen | 1,338,492 um2 | 1,353,230 um2 (+1.10%) | 1,382,515 um2 | goals, `scripts/eco_area.tcl` |
 | Banned cells (mux4, delay cells, buf_1) | none on the updated kit | 10,551 | 0 | 0 in the synthesized and final netlists and the final database | `scripts/eco_area.tcl`, `scripts/banned_cells.py` |
 | Pins, pin order, outline, SRAM rows | the same in every database | | unchanged by the ECO | the same | frozen, `make pins-check` |
 | Event time, workload | 512 ceil(4 / `MATCH_UNITS`) + 88 cycles | 1,082 of 1,112 cycles (3 units) | the same RTL | 570 of 600 cycles (4 units) | bench `workload`, goals |
@@ -100,7 +90,7 @@ the updated kit views, with sign-off's corner scaling and hold repaired to
 
 Release 1.0 is commit 81f9a12 and the run `release1`, whose frozen stages came
 over through their stamps from a clean clone of 887cf22, as
-`runs/release_1.0.rst` says. `release11` reproduced its databases and its
+`runs/release_1.0.rst` says. `release11` and `release11c` reproduced its databases and its
 sign-off figures exactly.
 
 ### Not checked, and why
@@ -113,9 +103,10 @@ sign-off figures exactly.
   found nothing either (`runs/extra_drc.rst`). Run `drc_extra_eco` did the
   same on the ECO layout (2 hours 40 minutes in the extra deck, no marker).
   Run `drc_extra_grade1` put the first grade run's layout through them (no
-  marker, 3 hours 5 minutes). The signed-off grade layout of `release11` differs from
-  it from the clock tree on and has been through the main tables only. These
-  runs are not part of `make signoff`. The density rules are not run.
+  marker, 3 hours 5 minutes). The grade layout signed off in `release11c` has been
+  through the main tables only so far; run `drc_extra_grade` puts it through
+  the extra tables. These runs are not part of
+  `make signoff`. The density rules are not run.
 - The static IR drop is judged at feed points where the chip's TopMetal2
   straps are assumed to cross the block's TopMetal1 straps (one pair every
   150 um). A chip grid with another pitch needs the check again.
@@ -137,14 +128,24 @@ sign-off figures exactly.
   but 32 cycles of each event. The specification states the event time for
   the sustained workload and gives it against the survivor count, and the
   integration notes give the stretches for the concentrator.
-- Release 1.0's route stage scales its extraction by 11%, resistance and
-  capacitance alike, against sign-off's 12% of the capacitance alone, so its
-  own figures are about 1% off. Its repair rounds use 12% of both. The faster
-  grade scales as sign-off does in every stage.
-- The faster grade's setup slack is 92 ps, on the merge's read of a survivor
+- Release 1.0's route stage and repair rounds, frozen and ECO, write their
+  typical and fast corner files with the wrong scaling: each corner's factor
+  was applied as a step from the one before, while `adjust_rc` scales from
+  the extraction, so the fast files hold 0.79 to 0.80 of the nominal
+  capacitance where sign-off's hold 0.88. Their rounds therefore read
+  fast-corner hold optimistic: the ECO's last round read 22 ps where sign-off
+  reads 6 ps. They are left as built, since their databases are the
+  release's, and sign-off's figures do not depend on them
+  (`runs/corner_scaling.rst`). The faster grade and the hand-off now scale as
+  sign-off does, and `make own-checks-mu4` holds the grade's corner files to
+  sign-off's ratios.
+- The faster grade's setup slack is 91 ps, on the merge's read of a survivor
   buffer through the one-hot read select (`runs/worst_paths.rst`), and its
-  fast-corner hold reads 19 ps at sign-off where its last repair round read
-  30 ps. The difference of 11 ps is not explained.
+  fast-corner hold 30 ps, the margin its rounds repair to.
+- With the hand-off's corners corrected, the ECO's crossing paths keep 0.058
+  ns of hold slack at the fast corner, not the 0.075 ns that the earlier
+  hand-offs gave, so the integration notes now ask the chip for the two
+  clock edges within 0.05 ns at the pins, where they asked 0.07 ns.
 - The faster grade's clock stage carries three figures measured on its first
   run's final database (the AXI chain aimed 0.13 ns late, the SRAM clocks
   aimed at 0.87 ns, the reset synchronizer moved beside the AXI interface).
@@ -162,7 +163,7 @@ sign-off figures exactly.
 - The SRAM clock lead window leaves little room after the update: the ECO
   moved one SRAM's clock buffer to a later point of the tree, and the skew
   between the clocks at the crossing registers is 0.271 ns against the
-  limit of 0.3 ns (0.194 ns frozen).
+  limit of 0.3 ns (0.195 ns frozen).
 
 The locked limits give `cells = 64000`, a ceiling at twice the estimate,
 since synthesis settings alone move the count by half (the first synthesis
@@ -175,19 +176,21 @@ two-input gates (`make unit-cells` gives the count per unit).
 
 ## Status
 
-Closed, at the stage inputs of commit 4bb4f39 and run `release11` unless named:
+Closed, at the stage inputs of commit 186b737 and run `release11c` unless named:
 
 - The specification, interface and review table (R1 to R15, S1 to S5), the
   reference model and the self-checking bench (12 runs, all passing on both
   grades), coverage and mutants, and the RTL freeze at df53459.
-- Release 1.0's frozen database and its ECO for the late kit update, both
-  rebuilt from an empty `build/` and signed off again with `release1`'s
-  figures (`release1` first).
+- Release 1.1 as one clean `make signoff`: release 1.0's frozen database and
+  its ECO for the late kit update, rebuilt from an empty `build/`
+  byte-identical to `release1`'s, and the faster grade, each at SIGNOFF PASS
+  with `--record` and `--release`, and the project's own checks on each,
+  `signoff: 0 failed`.
 - The faster grade: four match units with one-hot selects, built on the
   updated kit from synthesis on with release 1.0's outline, pins and SRAM
   rows, signed off, with its own checks (no banned cell, cell count against
   its planned size, utilization, clock skew and SRAM clock lead, scan shift,
-  four-state, flop resets).
+  four-state, flop resets, corner files against sign-off's scaling).
 - The hand-off of all three databases (`make handoff`), the pin orders in
   `doc/pins` and their check on all three, and the integration notes.
 - The kit's extra DRC tables on release 1.0's frozen and ECO layouts (runs
@@ -195,12 +198,12 @@ Closed, at the stage inputs of commit 4bb4f39 and run `release11` unless named:
 - Worst setup and hold paths of each signed-off database (`runs/worst_paths.rst`).
 
 Open: nothing in sign-off (no `signoff/pending`). The weaknesses above stay
-listed. The signed-off grade layout has not been through the extra DRC tables,
-only the first grade run's layout (no marker). Release 1.1 has no single
-`make signoff` with all three configurations at 0 failed: the grade's last
-`--release` run and own checks ran after its SRAM clock stage, outside that
-run (see "Release 1.1" above). The thinnest margins are the ECO's
-fast-corner hold of 6 ps and the grade's setup of 92 ps and hold of 19 ps.
+listed. The signed-off grade layout has not yet been through the
+extra DRC tables (run `drc_extra_grade`), only the first grade run's layout
+(no marker). The thinnest margins are the ECO's fast-corner hold of
+6 ps and the grade's setup of 91 ps and hold of 30 ps. Release 1.0's route
+stage and repair rounds keep the corner-file fault (above); its databases are
+released as built.
 
 ## Hand-off
 
