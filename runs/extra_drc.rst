@@ -69,7 +69,8 @@ ECO layout of release 1.0
 -------------------------
 
 Run ``drc_extra_eco`` put the ECO layout of ``release1`` (``build/gandak_trg_eco/final/gandak_trg.gds``,
-MD5 ``3089d57714a1100cc6fb680eded1b056``, which ``release11`` rebuilt byte-identical) through the same
+MD5 ``3089d57714a1100cc6fb680eded1b056``; ``release11c`` rebuilt its DEF and netlist byte-identical,
+while the GDS carries its write time in its headers and so differs in MD5) through the same
 tables, with ``signoff/gandak_trg_eco_drc_extra.toml`` (the ECO's files, ``extra_rules = true``,
 patience 16) on one core beside the other runs:
 

@@ -37,7 +37,8 @@ The results are byte-identical to ``release1``'s:
    * - ``build/gandak_trg_eco/final/gandak_trg.def``
      - ``b49c2084eb45``
 
-The grade's synthesized netlist is ``grade2``'s (MD5 ``84c717797ced``). Its final netlist and DEF
+The GDS files are not compared: each holds its write time in its library and structure
+headers, so its MD5 changes from run to run. The grade's synthesized netlist is ``grade2``'s (MD5 ``84c717797ced``). Its final netlist and DEF
 (``010f867ea992`` and ``ceb7b38db54f``) are new, since the repair rounds now read the corrected
 corner files (``faster_grade.rst``, ``corner_scaling.rst``).
 
