@@ -272,6 +272,15 @@ fix of every run that changed something.
      - 0 (extra and main rules)
      - 1.387
      - `<extra_drc.rst>`_
+   * - drc_extra_grade
+     - extra DRC, grade (release11c)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (extra and main rules)
+     - 1.383
+     - `<extra_drc.rst>`_
 
 The hold figures before the tree all sit at SRAM inputs, which the early SRAM clock of the
 tree is meant to cover. The ECO rows are judged at the updated kit views, with the ECO's own sign-off

@@ -141,5 +141,31 @@ same tables, with ``signoff/gandak_trg_mu4_drc_extra.toml``, on one core:
      - 0
 
 The signed-off grade layout of ``release11`` shares ``grade1``'s synthesis and placement but
-differs from the clock tree on (another tree, routing, repairs and one SRAM clock moved), so it
-has been through the main tables only. The density rules were not run.
+differs from the clock tree on (another tree, routing, repairs and one SRAM clock moved), and
+went through the main tables only. The density rules were not run.
+
+Signed-off grade layout of release 1.1
+--------------------------------------
+
+Run ``drc_extra_grade`` put the grade layout signed off in ``release11c``
+(``build/gandak_trg_mu4/final/gandak_trg.gds`` with its final database and netlists, copied
+into a clone of 180d049 at the end of that run's GDS stage) through the same tables with
+``signoff/gandak_trg_mu4_drc_extra.toml``, on one core, started at 14:43 UTC while
+``make signoff`` was still running on the other cores:
+
+.. code-block:: text
+
+   signoff run signoff/gandak_trg_mu4_drc_extra.toml --only drc -j 1 --out /var/cache/gandak/drc_extra_mu4_d
+   2026-12-25 18:23:39 +0000: Memory Usage (7894744K) : KLayout DRC run for maximum ruleSet completed in 12938.81 seconds
+   Number of DRC errors for maximum rule set: 0
+   PASS  drc          3 of 3 items passed, 14361 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+The extra deck took 3 hours 36 minutes (12,939 s), against 2 hours 39 minutes for ``grade1``'s
+layout. Its first 1 hour 33 minutes shared the machine with ``make signoff`` (a load of 7 to 16
+on 15 cores); whether that accounts for the longer time was not traced. Each of its 292 rules printed ``0 error(s)`` and its marker database
+(``extra.lyrdb``) holds 272 categories and no item. The main tables after it found nothing either
+(``nwell`` and ``nbulay`` 268 s, front-end tables 466 s, back-end tables 415 s), and the four
+marker databases hold no item. The whole check took 3 hours 59 minutes (14,361 s). The density rules were not run.
+

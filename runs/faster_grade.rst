@@ -335,6 +335,7 @@ What failed or went unchecked
   rounds left hold at 9 ps in the flow's view. ``grade2`` fixed all three.
 * ``grade2``'s rounds read the fast corner 11 ps optimistic, from the corner files'
   scaling, so it kept 19 ps of hold at sign-off for the 30 ps asked. ``release11c`` keeps 30 ps.
-* The kit's extra DRC tables ran on ``grade1``'s layout (``runs/extra_drc.rst``, no marker).
-  ``release11c``'s layout goes through them in run ``drc_extra_grade``, not yet recorded.
+* The kit's extra DRC tables ran on ``grade1``'s layout and on ``release11c``'s signed-off
+  layout (runs ``drc_extra_grade1`` and ``drc_extra_grade``, ``runs/extra_drc.rst``): no marker
+  in the extra deck. The density rules were not run.
 * The word register is not replicated per unit pair: placed timing did not ask for it.

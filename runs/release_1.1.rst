@@ -127,6 +127,6 @@ Earlier release runs
 Not run here
 ------------
 
-The kit's extra DRC tables are not part of ``make signoff``. Run ``drc_extra_grade`` puts this run's grade
-layout through them (``extra_drc.rst``). CI ran on a clean
+The kit's extra DRC tables are not part of ``make signoff``. Run ``drc_extra_grade`` put this run's grade
+layout through them on one core beside it: no marker in the extra deck (``extra_drc.rst``). CI ran on a clean
 clone of the landing commit (``make test``), not on this run's build.

@@ -103,9 +103,10 @@ sign-off figures exactly.
   found nothing either (`runs/extra_drc.rst`). Run `drc_extra_eco` did the
   same on the ECO layout (2 hours 40 minutes in the extra deck, no marker).
   Run `drc_extra_grade1` put the first grade run's layout through them (no
-  marker, 3 hours 5 minutes). The grade layout signed off in `release11c` has been
-  through the main tables only so far; run `drc_extra_grade` puts it through
-  the extra tables. These runs are not part of
+  marker, 3 hours 5 minutes). Run `drc_extra_grade` put the grade layout signed off in
+  `release11c` through them: no marker in the extra deck's 292 rules (3
+  hours 36 minutes). The main tables after it found nothing
+  either. These runs are not part of
   `make signoff`. The density rules are not run.
 - The static IR drop is judged at feed points where the chip's TopMetal2
   straps are assumed to cross the block's TopMetal1 straps (one pair every
@@ -194,13 +195,12 @@ Closed, at the stage inputs of commit 186b737 and run `release11c` unless named:
 - The hand-off of all three databases (`make handoff`), the pin orders in
   `doc/pins` and their check on all three, and the integration notes.
 - The kit's extra DRC tables on release 1.0's frozen and ECO layouts (runs
-  `drc_extra` and `drc_extra_eco`, no marker).
+  `drc_extra` and `drc_extra_eco`, no marker) and on the signed-off grade
+  layout (run `drc_extra_grade`, no marker in the extra deck).
 - Worst setup and hold paths of each signed-off database (`runs/worst_paths.rst`).
 
 Open: nothing in sign-off (no `signoff/pending`). The weaknesses above stay
-listed. The signed-off grade layout has not yet been through the
-extra DRC tables (run `drc_extra_grade`), only the first grade run's layout
-(no marker). The thinnest margins are the ECO's fast-corner hold of
+listed. The thinnest margins are the ECO's fast-corner hold of
 6 ps and the grade's setup of 91 ps and hold of 30 ps. Release 1.0's route
 stage and repair rounds keep the corner-file fault (above); its databases are
 released as built.
