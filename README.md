@@ -18,8 +18,8 @@ databases, each signed off.
 ## Release 1.1
 
 Release 1.1 is the run `release11c`: one `make signoff` in a clone of commit
-180d049 (stage inputs those of 186b737; later commits add records and
-documents only) whose `build/` was empty at the start. It rebuilt release
+180d049 (stage inputs those of 186b737; later commits add a diagnostic script,
+records and documents only) whose `build/` was empty at the start. It rebuilt release
 1.0's frozen and ECO databases and the faster grade from nothing, the
 configurations side by side, ran each with `--record` and then `--release`
 as soon as its database was built, then the project's own checks on each, in
