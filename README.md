@@ -135,7 +135,8 @@ sign-off figures exactly.
   the extraction, so the fast files hold 0.79 to 0.80 of the nominal
   capacitance where sign-off's hold 0.88. Their rounds therefore read
   fast-corner hold optimistic: the ECO's last round read 22 ps where sign-off
-  reads 6 ps. They are left as built, since their databases are the
+  reads 6 ps (run `release11`, `scripts/hold_view.tcl`). They are left as
+  built, since their databases are the
   release's, and sign-off's figures do not depend on them
   (`runs/corner_scaling.rst`). The faster grade and the hand-off now scale as
   sign-off does, and `make own-checks-mu4` holds the grade's corner files to
