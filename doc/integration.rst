@@ -63,8 +63,8 @@ database keeps 0.110 ns of hold slack from ``core_clk`` to ``axi_clk`` and
 0.095 ns the other way, on top of the 50 ps hold uncertainty in the
 constraints, and over 2.5 ns of setup slack at the slow corner. The ECO
 database keeps 0.124 and 0.058 ns, since the kit update's capacitance slowed
-the two trees apart, and the faster grade 0.109 and 0.079 ns (release 1.2's
-grade, not yet released: 0.153 and 0.167 ns in run ``power8``). The chip must
+the two trees apart, and the faster grade 0.153 and 0.167 ns in release 1.2
+(release 1.1's grade: 0.109 and 0.079 ns). The chip must
 therefore deliver the rising edges of ``core_clk`` and ``axi_clk`` at the pins
 within 0.05 ns of each other. The hand-offs of release 1.0 and the first run
 of release 1.1 asked for 0.07 ns: their fast-corner parasitics were scaled
@@ -164,7 +164,8 @@ On the bench's workload at the typical corner (118.75 MHz, 1.2 V, 25 C) the
 block draws 46.1 mW in release 1.0, 46.2 mW after the ECO and 50.6 mW in
 release 1.1's faster grade. Release 1.2's grade gates the clocks of its
 counters and decision registers and sizes its clock tree to the load, and
-draws 41.25 mW (run ``power8``; sign-off's clock power is 13.7 mW of it).
+draws 41.25 mW (release run ``release12``; sign-off's clock power is 13.7 mW
+of it).
 
 The static drop inside the block is measured with feed points at those
 crossings. We assume one chip strap pair every 150 um of the block's height,
@@ -248,28 +249,33 @@ points above. Its activity is stated in the report. Every data input toggles
 0.1 times per ``core_clk`` cycle and OpenSTA carries that through the logic,
 which gives about twice the power of the testbench's workload.
 
-The three databases give these figures in the release run ``release11c``
-(slack in ns, frozen, ECO and faster grade):
+The three databases give these figures in the release run ``release12``
+(slack in ns, frozen, ECO and release 1.2's faster grade):
 
 ======  ======  ========================  =====================  =====================
 Mode    Corner  Setup                     Hold                   Crossing hold
 ======  ======  ========================  =====================  =====================
-func    slow    0.600 / 0.922 / 0.091     0.119 / 0.081 / 0.123  0.230 / 0.127 / 0.287
-func    typ     3.171 / 3.437 / 3.322     0.076 / 0.043 / 0.071  0.146 / 0.082 / 0.162
-func    fast    3.566 / 3.627 / 3.547     0.024 / 0.006 / 0.030  0.095 / 0.058 / 0.079
-shift   slow    12.926 / 12.513 / 12.365  0.119 / 0.082 / 0.123  0.230 / 0.127 / 0.287
-shift   typ     15.642 / 15.400 / 15.274  0.076 / 0.043 / 0.071  0.146 / 0.082 / 0.162
-shift   fast    17.136 / 16.999 / 16.871  0.024 / 0.006 / 0.030  0.095 / 0.058 / 0.079
+func    slow    0.600 / 0.922 / 0.561     0.119 / 0.081 / 0.022  0.230 / 0.127 / 0.507
+func    typ     3.171 / 3.437 / 3.420     0.076 / 0.043 / 0.044  0.146 / 0.082 / 0.293
+func    fast    3.566 / 3.627 / 3.645     0.024 / 0.006 / 0.034  0.095 / 0.058 / 0.153
+shift   slow    12.926 / 12.513 / 11.583  0.119 / 0.082 / 0.022  0.230 / 0.127 / 0.507
+shift   typ     15.642 / 15.400 / 14.778  0.076 / 0.043 / 0.044  0.146 / 0.082 / 0.293
+shift   fast    17.136 / 16.999 / 16.521  0.024 / 0.006 / 0.034  0.095 / 0.058 / 0.153
 ======  ======  ========================  =====================  =====================
+
+Release 1.1's grade read 0.091 / 3.322 / 3.547 ns of setup, 0.123 / 0.071 /
+0.030 ns of hold and 0.287 / 0.162 / 0.079 ns of crossing hold in
+``release11c``.
 
 The setup and hold columns equal sign-off's slacks of the same databases to
 the ps. The first
 hand-off of release 1.1 scaled resistance and capacitance together and
 stepped from one corner's factor to the next, and read its typical and fast
 corners up to 47 ps off (the grade's typical hold, 0.024 for 0.071
-ns). At 106 to 120 mW the worst static drop is 0.46% on
+ns). At 106 to 111 mW the worst static drop is 0.46% on
 VDD and 0.18% on VSS for the frozen database, 0.47% and 0.24% for the ECO,
-and 0.28% and 0.22% for the faster grade, against 2.5%.
+and 0.29% and 0.21% for release 1.2's faster grade (release 1.1's: 0.28% and
+0.22% at 120 mW), against 2.5%.
 
 Kit update at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -994,6 +994,6 @@ long wires at up to 1.5 ns. Hold repair works to 40 ps, and the paths between
 ``core_clk`` and ``axi_clk`` see 100 ps more hold uncertainty there, so they
 keep more than the 50 ps by which the chip may misalign the clock pins.
 
-On the workload at the typical corner the grade draws 41.25 mW (run
-``power8``), against 50.63 mW in release 1.1. The clock network, the tree,
+On the workload at the typical corner the grade draws 41.25 mW (release run
+``release12``), against 50.63 mW in release 1.1. The clock network, the tree,
 the gates and the flops' internal power, comes to 29.84 mW of it.

@@ -1,5 +1,47 @@
-Hand-off of release 1.0 and 1.1
-===============================
+Hand-off of releases 1.0, 1.1 and 1.2
+=====================================
+
+Run ``release12``
+-----------------
+
+``make handoff-frozen`` and ``make handoff-mu4`` (``HANDOFF_JOBS=1``) ran in the release clone of
+``release12`` (stage inputs of 6685fa7, ``release_1.2.rst``) as soon as their databases were
+built, then ``make handoff-eco`` and ``make pins-check``, beside the sign-off runs. Each hand-off
+took 7 to 8 minutes:
+
+.. code-block:: text
+
+   PASS pins-check: north south west of the databases frozen eco mu4 match doc/pins
+
+Release 1.0's frozen and ECO reports equal those of ``release11c`` below, line for line in
+``reports/timing.txt``. Release 1.2's grade, from ``reports/timing.txt``:
+
+.. code-block:: text
+
+   # Worst slack in ns of build/gandak_trg_mu4/final/final.odb, extracted parasitics of each corner
+   mode   corner    setup  setup_tns     hold   hold_tns crossing_hold
+   func   slow     0.561      0.000    0.022      0.000    0.507
+   func   typ      3.420      0.000    0.044      0.000    0.293
+   func   fast     3.645      0.000    0.034      0.000    0.153
+   shift  slow    11.583      0.000    0.022      0.000    0.507
+   shift  typ     14.778      0.000    0.044      0.000    0.293
+   shift  fast    16.521      0.000    0.034      0.000    0.153
+
+Setup and hold equal sign-off's figures of ``release12`` at every corner and mode to the ps. The
+crossing paths at the fast corner, from ``reports/crossing_func_fast.txt``:
+
+.. code-block:: text
+
+   core_clk to axi_clk  hold  slack   0.153 ns  core_alive_reg/Q to s_axi_arready_reg/D
+   axi_clk  to core_clk hold  slack   0.167 ns  u_axi_frontend.write_data[19]_reg/Q to engine_cmd_data[51]_reg/D
+
+The grade's crossing hold rose from 0.079 ns in release 1.1 to 0.153 ns, since its hold repair
+now gives the paths between the clocks 100 ps more uncertainty. The chip's limit of 0.05 ns
+between the clock pins is still set by the ECO database's 0.058 ns.
+
+Static IR drop at the typical corner, ``reports/ir_VDD.txt`` and ``ir_VSS.txt``, on the
+hand-off's stated vector-free activity: the grade draws 110.8 mW there (release 1.1's: 120.1 mW)
+and drops 0.29% on VDD and 0.21% on VSS. The frozen and ECO databases read as in ``release11c``.
 
 Run ``release11c``
 ------------------
@@ -53,13 +95,15 @@ Static IR drop at the typical corner, ``reports/ir_VDD.txt`` of the ECO database
 
 .. code-block:: text
 
-   # Activity: data inputs toggle 0.1 times per core_clk cycle (duty 0.5), propagated by OpenSTA; 106.0 mW
+   # Activity: data inputs toggle 0.1 times per core_clk cycle (duty 0.5), propagated by OpenSTA; 107.5 mW
    # Feed points: 378 TopMetal1 points from signoff/gandak_trg.power.toml, 2.2 um squares
    Worstcase IR drop: 5.65e-03 V
    Percentage drop  : 0.47 %
 
-The frozen database reads 0.46% on VDD and 0.18% on VSS (107.5 mW), the ECO 0.47% and 0.24%
-(106.0 mW), and the faster grade 0.28% and 0.22% (120.1 mW). Sign-off's own IR check, on the
+The frozen database reads 0.46% on VDD and 0.18% on VSS (106.0 mW), the ECO 0.47% and 0.24%
+(107.5 mW), and the faster grade 0.28% and 0.22% (120.1 mW). An earlier version of this record
+gave the frozen and ECO powers the other way round; ``release11c``'s and ``release12``'s reports
+both read 106.0 mW for the frozen database and 107.5 mW for the ECO's. Sign-off's own IR check, on the
 bench's workload activity (46 to 51 mW), reads about 0.08% to 0.09%. The hand-off's activity is
 a stated vector-free assumption at over twice that power, so its drop is the more pessimistic
 one.

@@ -51,17 +51,17 @@ gandak_trg_mu4,bench_busy8_trk_ready_longest_low,771
 gandak_trg_mu4,bench_busy8_trk_ready_low_pct,95.9
 gandak_trg_mu4,bench_event_cycles,570
 gandak_trg_mu4,bench_match_units,4
-gandak_trg_mu4,cell_area_um2,1.38251e+06
+gandak_trg_mu4,cell_area_um2,1.40845e+06
 gandak_trg_mu4,core_area_um2,4.46524e+06
 gandak_trg_mu4,die_area_um2,4.5459e+06
 gandak_trg_mu4,event_overhead_cycles,58
 gandak_trg_mu4,excepted_endpoints,70
 gandak_trg_mu4,exceptions,9
-gandak_trg_mu4,hold_slack_ns,0.03008
+gandak_trg_mu4,hold_slack_ns,0.022381
 gandak_trg_mu4,max_delays_ns,38
 gandak_trg_mu4,period_ns,8.421
-gandak_trg_mu4,power_mw,50.6296
-gandak_trg_mu4,setup_slack_ns,0.091436
-gandak_trg_mu4,synth_cells,49352
-gandak_trg_mu4,timed_endpoints,55646
-gandak_trg_mu4,wire_length_um,5.1691e+06
+gandak_trg_mu4,power_mw,41.255
+gandak_trg_mu4,setup_slack_ns,0.560979
+gandak_trg_mu4,synth_cells,49323
+gandak_trg_mu4,timed_endpoints,55716
+gandak_trg_mu4,wire_length_um,5.20958e+06
