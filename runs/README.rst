@@ -362,6 +362,42 @@ fix of every run that changed something.
      - 0 (main rules)
      - 1.408
      - `<power_recovery.rst>`_
+   * - release12
+     - sign-off, frozen
+     - +0.600
+     - 0.00
+     - +0.024
+     - n/a
+     - 0 (main rules)
+     - 1.338
+     - `<release_1.2.rst>`_
+   * - release12
+     - sign-off, ECO
+     - +0.922
+     - 0.00
+     - +0.006
+     - n/a
+     - 0 (main rules)
+     - 1.353
+     - `<release_1.2.rst>`_
+   * - release12
+     - sign-off, grade 1.2
+     - +0.561
+     - 0.00
+     - +0.034
+     - n/a
+     - 0 (main rules)
+     - 1.408
+     - `<release_1.2.rst>`_
+   * - drc_extra_grade12
+     - extra DRC, grade 1.2 (power8, the layout of release12)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (extra and main rules)
+     - 1.408
+     - `<extra_drc.rst>`_
 
 ``power1`` to ``power4`` started from a first placement of release 1.2's grade whose log was
 not kept, so their overflow is not given, and their slacks are the clock stage's own figures on
@@ -373,6 +409,6 @@ with scripts/layout_image.py) and ``gandak_trg_final.png`` the signed-off layout
 (written by the finish stage with flow/gandak_trg/layout_image.py). ``gandak_trg_eco.png`` shows the ECO's
 layout of ``release1``, and ``gandak_trg_mu4.png`` the faster grade's signed-off layout of
 ``release11c`` (written by the finish stage). ``gandak_trg_mu4_power8.png`` shows release 1.2's grade
-from ``power8``. ``signoff.csv`` holds the figures of ``release11c``
-for the three configurations as ``signoff run --record`` wrote them; release 1.0's rows are
-those of ``release1``, unchanged.
+from ``power8``; ``release12``'s finish stage wrote the same file. ``signoff.csv`` holds the
+figures of ``release12`` for the three configurations as ``signoff run --record`` wrote them;
+release 1.0's rows are those of ``release1``, unchanged.

@@ -169,3 +169,48 @@ on 15 cores); whether that accounts for the longer time was not traced. Each of 
 (``nwell`` and ``nbulay`` 268 s, front-end tables 466 s, back-end tables 415 s), and the four
 marker databases hold no item. The whole check took 3 hours 59 minutes (14,361 s). The density rules were not run.
 
+
+Grade layout of release 1.2
+---------------------------
+
+Run ``drc_extra_grade12`` put release 1.2's grade layout through the same tables with
+``signoff/gandak_trg_mu4_drc_extra.toml``, on one core, started at 03:27 UTC in the copy of the
+checkout that built ``power8`` (``power_recovery.rst``), beside the release run ``release12`` on
+the other cores. The layout is ``power8``'s ``build/gandak_trg_mu4/final/gandak_trg.gds`` (MD5
+``c1deb4bfc778d18f5a0282d56cb163ce``) with its final database and netlists. ``release12``
+rebuilt that netlist and DEF byte-identical, and its GDS differs from this one only in the write
+times of its headers (``release_1.2.rst``), so this is a run on the released grade layout:
+
+.. code-block:: text
+
+   signoff run signoff/gandak_trg_mu4_drc_extra.toml --only drc -j 1 --out /var/cache/gandak/drc_extra_mu4_r12
+   2026-12-26 06:58:11 +0000: Memory Usage (7990044K) : KLayout DRC run for maximum ruleSet completed in 12421.51 seconds
+   Number of DRC errors for maximum rule set: 0
+   PASS  drc          3 of 3 items passed, 14027 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deck
+     - Time
+     - Markers
+   * - ``sg13g2_maximal.drc``, flat, one thread
+     - 12,422 s
+     - 0
+   * - ``ihp-sg13g2.drc``, ``nwell`` and ``nbulay``
+     - 341 s
+     - 0
+   * - ``ihp-sg13g2.drc``, front-end tables
+     - 535 s
+     - 0
+   * - ``ihp-sg13g2.drc``, back-end tables (``main``)
+     - 484 s
+     - 0
+
+The extra deck took 3 hours 27 minutes, and each of its 292 rules printed ``0 error(s)``. Its
+marker database (``extra.lyrdb``) holds 272 categories and no item, and the marker databases of
+the main tables (9, 41 and 540 categories) hold no item either. The whole check took 3 hours 54
+minutes (14,027 s), nearly all of it beside ``make signoff`` (loads of 3 to 22 on 15 cores read at its samples).
+The density rules were not run.

@@ -343,11 +343,14 @@ What failed or went unchecked
 * ``power8``'s ``--release`` run, after its record run, passed (SIGNOFF
   PASS, 30 passed), but the runs are not the clean ``make signoff`` that a
   release needs: the grade was built in a copy of the checkout, from
-  ``power6``'s routed database for the rounds.
+  ``power6``'s routed database for the rounds. The release run ``release12``
+  then built it from nothing and got the same netlists, DEF and layout picture
+  (``release_1.2.rst``).
 * The branch balance stops after three rounds with 214 branches still
   changing by a stage, so some gated branches end a stage early or late.
   Sign-off's skew of 0.51 ns includes them.
-* The extra DRC tables did not run on these layouts.
+* The extra DRC tables did not run on ``power1`` to ``power7``. Run ``drc_extra_grade12`` put
+  ``power8``'s layout through them (``extra_drc.rst``).
 * The address paths' slack of ``power7`` and ``power8`` was read in an
   OpenSTA session of our own on the final database with sign-off's slow
   parasitics and the flow's constraints, not in sign-off's reports, which

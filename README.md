@@ -11,12 +11,13 @@ Release 1.0 has three match units per lane. Its frozen design was signed off,
 and a late kit update was then absorbed by an ECO on the routed database. The
 faster grade has four match units, takes events about twice as fast, and is
 built on the updated kit from synthesis on. Release 1.1 holds all three
-databases, each signed off. Release 1.2, in progress, cuts the faster grade's
-power with clock gating and a clock tree sized to its load.
+databases, each signed off. Release 1.2 keeps release 1.0's two databases and
+replaces the faster grade by one whose clock gating and clock tree sized to
+its load cut its power from 50.6 to 41.3 mW; all three are signed off.
 
-![Routed layout of the faster grade](runs/gandak_trg_mu4.png)
+![Routed layout of release 1.2's faster grade](runs/gandak_trg_mu4_power8.png)
 
-## Release 1.2, in progress
+## Release 1.2
 
 Release 1.2 changes the faster grade in place and leaves release 1.0 as it
 is. The grade gates the clocks of 640 flops that load on an enable (the
@@ -27,19 +28,34 @@ builder's delay chains (`doc/specification.rst`, section "Clock gating and
 power"). Its repair rounds bound every net's slew at 0.8 ns, repair hold to
 40 ps, and give the paths between the two clocks 100 ps more. `make
 gating-equiv` proves that every register of the grade loads as in release
-1.1. The release's single clean `make signoff` has not been run
-yet, so release 1.2 is not released.
+1.1.
 
-The figures below are from run `power8`: the grade built by `make mu4-final`
-with the stage inputs of commit 6685fa7 in a copy of the checkout, judged by
-`signoff run signoff/gandak_trg_mu4.toml --record` (SIGNOFF PASS, 29 passed),
-then `--release` against that record (SIGNOFF PASS, 30 passed), and `make
-own-checks-mu4` (0 failed). Release 1.1's figures are those of
-`release11c`. The record of these runs, `power1` to `power8`, is
-`runs/power_recovery.rst`, and the layout picture is
-`runs/gandak_trg_mu4_power8.png`.
+Release 1.2 is the run `release12`: one `make signoff` in a clone of commit
+8155b82 (stage inputs those of 6685fa7; the commits between them change
+records only) whose `build/` was empty at the start. It rebuilt release 1.0's
+frozen and ECO databases and release 1.2's grade from nothing, the
+configurations side by side, ran each with `--record` and then `--release`
+as soon as its database was built, then the project's own checks on each, in
+3 hours 35 minutes (03:27 to 07:02 UTC), and closed with `signoff: 0 failed`:
 
-| Target | Limit | Release 1.1 grade | Release 1.2 grade (`power8`) | Check |
+| Configuration | `--record` | `--release` | Own checks |
+|---|---|---|---|
+| `signoff/gandak_trg.toml` (release 1.0, frozen) | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | 0 failed |
+| `signoff/gandak_trg_eco.toml` (release 1.0, ECO on the updated kit) | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed | 0 failed |
+| `signoff/gandak_trg_mu4.toml` (faster grade, release 1.2) | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | 0 failed |
+
+Release 1.0's synthesized netlist (MD5 `ef897cfab8f1508e69b1ff6bdfe4a1b6`)
+and its final netlists and DEFs, frozen and ECO, are byte-identical to those
+of `release1`, and the record runs wrote release 1.0's rows of
+`runs/signoff.csv` unchanged and renewed the grade's. The grade's
+synthesized and final netlists, DEF and layout picture are byte-identical to
+those of run `power8`, which first built and judged these stage inputs, and its
+GDS differs only in the write times of its headers. The run's record is
+`runs/release_1.2.rst`, the power runs' `runs/power_recovery.rst`, and the
+layout picture `runs/gandak_trg_mu4_power8.png`, which both runs wrote the
+same. Release 1.1's figures are those of `release11c`.
+
+| Target | Limit | Release 1.1 grade | Release 1.2 grade (`release12`) | Check |
 |---|---|---|---|---|
 | Power, workload at 118.75 MHz, typical corner | at most 42.0 mW | 50.63 mW | 41.25 mW | power, `scripts/power_groups.py` |
 | Clock network (tree, gates, flops' internal power) | reported | 39.24 mW | 29.84 mW | `scripts/power_groups.py` |
@@ -61,22 +77,30 @@ own-checks-mu4` (0 failed). Release 1.1's figures are those of
 | DRC (main rules), LVS, routing, antennas | pass | pass | pass | drc, lvs, routing, antenna |
 | Scan shift, four-state, flop resets, banned cells, corner files | pass | pass | pass | own checks |
 
-The hand-off of `power8` (`make handoff-mu4`) was built and `make
-pins-check` passed on its database. Open in release 1.2:
+The hand-off of all three databases (`make handoff`) ran in the release
+clone and `make pins-check` passed on all three (`runs/handoff.rst`).
+Run `drc_extra_grade12` put the grade layout through the kit's extra DRC
+tables on one core beside the release run: no marker in the extra deck's 292
+rules (3 hours 27 minutes), nor in the main tables after it
+(`runs/extra_drc.rst`). Its GDS is `power8`'s, whose netlist and DEF
+`release12` rebuilt byte-identical.
 
-- The clean `make signoff` of release 1.2 that rebuilds release 1.0 and the
-  new grade, with `--record` and `--release` on each and the project's own
-  checks, and the hand-off and pin check of all three databases from it.
-- The kit's extra DRC tables on release 1.2's grade layout.
+Left as they are in release 1.2:
+
 - Hold at the slow and typical corners fell from +0.123 and +0.071 ns to
   +0.022 and +0.044 ns. The worst paths are scan paths from survivor buffer
   entries into bitmap rows. The specification names no margin there, and the
   fast corner's +0.034 ns holds release 1.1's +0.030 ns.
+- Branch coverage of the grade is 98.8% (release 1.1: 99.2%): the parity
+  count's hold arm behind its new gate is reached only with `scan_mode` high
+  (`runs/release_1.2.rst`).
 
 ## Release 1.1
 
 Release 1.1's grade is rebuilt from its release commit: `git checkout 180d049`
-and `make signoff-mu4` (or `make signoff` for all three databases).
+and `make signoff-mu4` (or `make signoff` for all three databases). Its
+layout picture is `runs/gandak_trg_mu4.png`. Release 1.0's figures below hold
+in release 1.2 too; the grade's columns are release 1.1's grade.
 
 Release 1.1 is the run `release11c`: one `make signoff` in a clone of commit
 180d049 (stage inputs those of 186b737; later commits add a diagnostic script,
@@ -167,7 +191,9 @@ sign-off figures exactly.
   marker, 3 hours 5 minutes). Run `drc_extra_grade` put the grade layout signed off in
   `release11c` through them: no marker in the extra deck's 292 rules (3
   hours 36 minutes). The main tables after it found nothing
-  either. These runs are not part of
+  either. Run `drc_extra_grade12` did the same on release 1.2's grade
+  layout (3 hours 27 minutes in the extra deck, no marker in any table).
+  These runs are not part of
   `make signoff`. The density rules are not run.
 - The static IR drop is judged at feed points where the chip's TopMetal2
   straps are assumed to cross the block's TopMetal1 straps (one pair every
@@ -202,10 +228,10 @@ sign-off figures exactly.
   (`runs/corner_scaling.rst`). The faster grade and the hand-off now scale as
   sign-off does, and `make own-checks-mu4` holds the grade's corner files to
   sign-off's ratios.
-- The faster grade's setup slack is 91 ps, on the merge's read of a survivor
+- Release 1.1's faster grade's setup slack is 91 ps, on the merge's read of a survivor
   buffer through the one-hot read select (`runs/worst_paths.rst`), and its
   fast-corner hold 30 ps, the margin its rounds repair to.
-- Release 1.2's grade (run `power8`): `make gating-equiv` proves the
+- Release 1.2's grade (runs `power8` and `release12`): `make gating-equiv` proves the
   registers with `scan_mode` low. With it high every gate is open, so in scan
   capture the decision's gated sets and words load in every cycle where
   release 1.1 held them. Its clock stage's branch balance adds 1,667 gated
@@ -246,45 +272,49 @@ two-input gates (`make unit-cells` gives the count per unit).
 
 ## Status
 
-Closed, at the stage inputs of commit 186b737 and run `release11c` unless named:
+Release 1.2, closed at the stage inputs of commit 6685fa7 and run
+`release12` unless named:
+
+- Release 1.2 as one clean `make signoff`: release 1.0's frozen database and
+  its ECO, rebuilt from an empty `build/` byte-identical to `release1`'s, and
+  release 1.2's faster grade, each at SIGNOFF PASS with `--record` and
+  `--release`, and the project's own checks on each, `signoff: 0 failed`.
+- The grade's clock gating with `make gating-equiv` (in CI), the locked
+  bench on the new RTL, the grade's clock tree and repair rounds, 41.25 mW
+  against 42.0 mW, and every sign-off target of release 1.1 held; R16 to R19
+  in the review table.
+- The hand-off of all three databases (`make handoff`) and `make pins-check`
+  on all three, from the release clone.
+- The kit's extra DRC tables on release 1.2's grade layout (run
+  `drc_extra_grade12`, no marker in the extra deck or the main tables).
+- Worst setup and hold paths of each signed-off database (`runs/worst_paths.rst`).
+- CI: `make test` (`.ci/run`) on a clean clone of ba2338e with an empty
+  HOME, 11 passed, 0 failed, in 12 minutes (the commits after it change
+  records only).
+
+Closed earlier, at the stage inputs of commit 186b737 and run `release11c`
+unless named:
 
 - The specification, interface and review table (R1 to R15, S1 to S5), the
   reference model and the self-checking bench (12 runs, all passing on both
   grades), coverage and mutants, and the RTL freeze at df53459.
-- Release 1.1 as one clean `make signoff`: release 1.0's frozen database and
-  its ECO for the late kit update, rebuilt from an empty `build/`
-  byte-identical to `release1`'s, and the faster grade, each at SIGNOFF PASS
-  with `--record` and `--release`, and the project's own checks on each,
-  `signoff: 0 failed`.
+- Release 1.1 as one clean `make signoff` of release 1.0's two databases and
+  release 1.1's faster grade, `signoff: 0 failed`. Release 1.1's grade is
+  rebuilt from commit 180d049.
 - The faster grade: four match units with one-hot selects, built on the
   updated kit from synthesis on with release 1.0's outline, pins and SRAM
   rows, signed off, with its own checks (no banned cell, cell count against
   its planned size, utilization, clock skew and SRAM clock lead, scan shift,
   four-state, flop resets, corner files against sign-off's scaling).
-- The hand-off of all three databases (`make handoff`), the pin orders in
-  `doc/pins` and their check on all three, and the integration notes.
+- The pin orders in `doc/pins` and the integration notes.
 - The kit's extra DRC tables on release 1.0's frozen and ECO layouts (runs
-  `drc_extra` and `drc_extra_eco`, no marker) and on the signed-off grade
+  `drc_extra` and `drc_extra_eco`, no marker) and on release 1.1's grade
   layout (run `drc_extra_grade`, no marker in the extra deck).
-- Worst setup and hold paths of each signed-off database (`runs/worst_paths.rst`).
-
-Release 1.2, at the commits and run named in its section:
-
-- Closed: the grade's clock gating with `make gating-equiv` (in CI), the
-  locked bench on the new RTL, the grade's clock tree and repair rounds, and
-  run `power8` at SIGNOFF PASS (`--record`, then `--release`) with the project's own checks,
-  41.25 mW against 42.0 mW, every sign-off target of release 1.1 held, its
-  hand-off and `make pins-check` on it; R16 to R19 in the review table.
-  `make test` on a clean clone of 506b966 with an empty HOME: 11 passed, 0
-  failed, in 12 minutes (the commits after it change records only).
-- Open: release 1.2's single clean `make signoff` (with `--release` and all
-  three databases), its hand-off of all three databases, and the extra DRC
-  tables on its grade layout.
 
 Open: nothing in sign-off (no `signoff/pending`). The weaknesses above stay
 listed. The thinnest margins of the released databases are the ECO's
-fast-corner hold of 6 ps and release 1.1's grade's setup of 91 ps and hold of
-30 ps (release 1.2's grade in `power8`: +0.561 ns and +0.034 ns). Release 1.0's route
+fast-corner hold of 6 ps and release 1.2's grade's hold of 22 ps at the slow
+corner and 34 ps at the fast corner (setup +0.561 ns). Release 1.0's route
 stage and repair rounds keep the corner-file fault (above); its databases are
 released as built.
 
