@@ -132,7 +132,7 @@ run that covers it.
      - Release 1.2 changes the grade's files in place, so the tip no longer builds release 1.1's grade.
      - medium
      - Release 1.1's grade is rebuilt from its release commit, which the README names with the command, and its figures stay those of its release run. Release 1.0's netlists still rebuild byte-identical in the tip.
-     - ``make signoff`` of release 1.2, which compares release 1.0's netlists against ``release1``
+     - ``make signoff`` of release 1.2 (run ``release12``, ``runs/release_1.2.rst``), whose release 1.0 netlists and DEFs matched ``release1``'s MD5s
    * - R19
      - Planning the grade's size again from release 1.2's first synthesis would make the cell count check pass by construction.
      - low
