@@ -229,7 +229,7 @@ crossing paths' hold at the fast corner as 0.042 ns from ``core_clk`` to
 of clock pin offset that the integration notes allow.
 
 Repair rounds: ``power7`` and ``power8``
----------------------------------------
+----------------------------------------
 
 Two faults of ``power6`` were fixed in the grade's repair rounds
 (``flow/gandak_trg_mu4/edits/eco.tcl``), both built from ``power6``'s routed
