@@ -311,8 +311,13 @@ unless named:
   `drc_extra` and `drc_extra_eco`, no marker) and on release 1.1's grade
   layout (run `drc_extra_grade`, no marker in the extra deck).
 
-Open: nothing in sign-off (no `signoff/pending`). The weaknesses above stay
-listed. The thinnest margins of the released databases are the ECO's
+Open: nothing in sign-off (no `signoff/pending`), and no release 1.2 target.
+Left open and listed: release 1.2's grade's hold at the slow and typical
+corners (+0.022 and +0.044 ns, on scan paths; no margin is specified there),
+its branch coverage of 98.8% (the parity count's hold arm, reached only with
+`scan_mode` high), the untraced cause of the release run's 34 minutes over
+`release11c`'s time, the density rules (never run), and the weaknesses above.
+The thinnest margins of the released databases are the ECO's
 fast-corner hold of 6 ps and release 1.2's grade's hold of 22 ps at the slow
 corner and 34 ps at the fast corner (setup +0.561 ns). Release 1.0's route
 stage and repair rounds keep the corner-file fault (above); its databases are
