@@ -278,7 +278,8 @@ pairs of its x survivors and ``Y`` the set of (tile row, calorimeter row)
 pairs of its y survivors. The tower *reaches a hit cell* when some x survivor
 and some y survivor together name a cell whose ``map_cell`` bit is 1, and it
 *reaches a hit tile* when some x survivor and some y survivor together name a
-tile that exists and whose ``map_tile`` bit is 1. Tower bit ``t`` of the veto
+tile that exists, whose ``map_tile`` bit is 1 and whose bit of the tile mask
+(release 1.3, section Tile mask) is 0. Tower bit ``t`` of the veto
 word is
 
 * 1 when the event is forced or tower ``t`` overflowed,
@@ -318,7 +319,7 @@ registers and the high 32 KiB the road tables.
 ==========  ======================  ======  =====================================================
 Address     Register                Access  Content
 ==========  ======================  ======  =====================================================
-0x0000      ``ID``                  RO      [31:16] 0x4754, [15:8] version 1, [7:0] ``MATCH_UNITS``
+0x0000      ``ID``                  RO      [31:16] 0x4754, [15:8] version, [7:0] ``MATCH_UNITS``
 0x0004      ``CONTROL``             RW      [0] ``RUN``, [1] ``CLEAR`` (reads 0)
 0x0008      ``STATUS``              RO      [0] ``IDLE``, [1] ``FRAME_LOST``
 0x0010      ``EVENTS``              RO      veto words sent
@@ -328,6 +329,9 @@ Address     Register                Access  Content
 0x0020      ``DROPPED_SURVIVORS``   RO      survivors dropped on a full buffer
 0x0024      ``PARITY_ERRORS``       RO      road words skipped for parity
 0x0028      ``FRAMING_ERRORS``      RO      framing errors
+0x0030      ``TILE_MASK0``          RW      tiles 0 to 31 masked (release 1.3 only)
+0x0034      ``TILE_MASK1``          RW      tiles 32 to 63 masked (release 1.3 only)
+0x0038      ``TILE_MASK2``          RW      tiles 64 to 95 masked (release 1.3 only)
 ==========  ======================  ======  =====================================================
 
 Every register and counter is 0 after a core reset, and the counters wrap at
@@ -345,8 +349,38 @@ incremented in the same cycle as the clear takes the increment alone, so no
 count is lost.
 
 Writes take effect only where ``WSTRB[0]`` is 1 (``CONTROL`` uses no other
-byte). Writes to read-only registers are ignored. Address bits 1:0 are ignored
-everywhere in the map, so 0x0005 is ``CONTROL``.
+byte), except on the tile mask below. Writes to read-only registers are
+ignored. Address bits 1:0 are ignored everywhere in the map, so 0x0005 is
+``CONTROL``.
+
+Tile mask
+~~~~~~~~~
+
+Release 1.3 adds a mask of veto tiles, so that software can take a tile whose
+discriminator sticks at 1 out of the decision. Bit ``b`` of ``TILE_MASK<k>``
+masks tile ``32k + b`` in the map index order of the section Decision, and all
+96 bits are used. A masked tile counts as not hit in the decision, whatever its
+``map_tile`` bit. The cell map is never masked. On release 1.3 ``ID[15:8]``
+reads 2, and on release 1.0 and release 1.2 it reads 1 and the three
+addresses answer DECERR.
+
+* Each byte of a mask register takes the write's data where its ``WSTRB`` bit
+  is 1 and keeps its value where it is 0. A write with all four bits at 0
+  changes nothing and is answered OKAY.
+* A read returns the mask as written.
+* A core reset sets the mask to 0. ``CLEAR`` and an AXI reset leave it.
+* The mask can be written at any time, running or not. It is never refused.
+
+The mask is applied when a tower is decided, at the end beat of its last
+survivor, not when its map arrives. A mask written while ``STATUS.IDLE`` is 1
+is therefore used by every later event, including one whose map entered the
+block while it was stopped. A write during a run changes the mask between two
+tower decisions. The towers of an event are decided in order 0 to 15, so an
+event can use the old bytes of one register for its first towers and the new
+ones for the rest. Every tower decided after the write's response has left
+the block uses the new value, and every event whose ``veto_valid`` came
+before the write became complete used the old one. Software that needs a
+clean change writes the mask while the block is idle.
 
 Road table window
 ~~~~~~~~~~~~~~~~~

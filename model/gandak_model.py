@@ -3,6 +3,7 @@
 from collections import Counter, namedtuple
 
 TOWERS = 16
+TILES = 96
 LANES = 8
 ROADS = 512
 PLANES = 6
@@ -151,7 +152,7 @@ def tile_index(row, column):
     return index - (index > 0) - (index > 9) - (index > 90)
 
 
-def decide_tower(x_points, y_points, tile_map, cell_map, stats=None):
+def decide_tower(x_points, y_points, tile_map, cell_map, stats=None, tile_mask=0):
     reaches_cell = False
     reaches_tile = False
     for tile_column, cell_column in x_points:
@@ -163,7 +164,11 @@ def decide_tower(x_points, y_points, tile_map, cell_map, stats=None):
                 if stats is not None:
                     stats["corner_tile"] += 1
             elif (tile_map >> index) & 1:
-                reaches_tile = True
+                if (tile_mask >> index) & 1:
+                    if stats is not None:
+                        stats["masked_tile"] += 1
+                else:
+                    reaches_tile = True
             if stats is not None and index is not None and (
                 tile_row in (0, 9) or tile_column in (0, 9)
             ):
@@ -187,6 +192,7 @@ class Block:
 
     def reset(self):
         self.counters = [0] * len(COUNTER_NAMES)
+        self.tile_mask = 0
         self.frame_lost = False
         self.beat_count = 0
         self.discarding = False
@@ -196,6 +202,17 @@ class Block:
 
     def clear(self):
         self.counters = [0] * len(COUNTER_NAMES)
+
+    # Tile mask (release 1.3): bit b of TILE_MASK<k> masks tile 32k + b
+    def write_mask(self, register, data, strobe):
+        word = self.read_mask(register)
+        for byte in range(4):
+            if (strobe >> byte) & 1:
+                word = (word & ~(0xFF << (8 * byte))) | (data & (0xFF << (8 * byte)))
+        self.tile_mask = (self.tile_mask & ~(MASK32 << (32 * register))) | (word << (32 * register))
+
+    def read_mask(self, register):
+        return (self.tile_mask >> (32 * register)) & MASK32
 
     def beat(self, data, last):
         """Take one beat; a finished frame is appended to self.frames."""
@@ -260,7 +277,7 @@ class Block:
                     road = decode_road(self.tables[lane][survivor.road_index])
                     point = fit(road, survivor.view, survivor.hit_code, tower, self.stats)
                     (y_points if survivor.view else x_points).add(point)
-                if decide_tower(x_points, y_points, tile_map, cell_map, self.stats):
+                if decide_tower(x_points, y_points, tile_map, cell_map, self.stats, self.tile_mask):
                     word |= 1 << tower
             result = EventResult(
                 word,

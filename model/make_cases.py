@@ -1,6 +1,7 @@
 """Writes the testbench's road tables, beat streams, maps and expected words."""
 
 import argparse
+import copy
 import math
 import os
 import random
@@ -17,7 +18,7 @@ SEED = 20240611
 FIELDS = (
     "beat_start beat_end frames map_start map_end word_start word_end table flags "
     "cut_kind cut_frame cut_beat cut_offset gap_pct map_mode map_delay axi_reset_word "
-    "events accepted vetoed survivors dropped parity framing status busy_towers"
+    "events accepted vetoed survivors dropped parity framing status busy_towers mask0 mask1 mask2"
 ).split()
 SEGMENT_WORDS = 32
 
@@ -26,6 +27,9 @@ FLAG_COUNTERS = 2
 FLAG_FIGURES = 4
 FLAG_EVENT_TIME = 8
 FLAG_AXI_RESET = 16
+FLAG_MASK = 32
+FLAG_MASK_STOPPED = 64
+FLAG_MASK_LIVE = 128
 
 CUT_NONE = 0
 CUT_RESET_BEAT = 1
@@ -758,17 +762,30 @@ class Run:
         self.words = []
         self.segments = []
         self.results = []
+        self.old_words = []
+        self.block = None
 
     def segment(self, block, table_id, tables, frames, maps, flags=0, **options):
-        """Appends one segment; frames are beat lists, maps (tile, cell) pairs."""
+        """Appends one segment; frames are beat lists, maps (tile, cell) pairs.
+
+        A tile_mask option is the mask that the segment's events are judged
+        with. With FLAG_MASK_LIVE it is written during the segment, so each
+        word also records the word under the mask before it.
+        """
         if flags & FLAG_RESET_BEFORE or options.get("after_reset"):
             block.reset()
         block.load(tables)
+        self.block = block
         record = dict.fromkeys(FIELDS, 0)
         record["beat_start"] = len(self.beats)
         record["map_start"] = len(self.maps)
         record["word_start"] = len(self.words)
         stream = [beat for frame in frames for beat in frame]
+        old_words = [0] * len(frames)
+        if flags & FLAG_MASK_LIVE:
+            old_words = [r.word for r in copy.deepcopy(block).run(stream, maps)]
+        if "tile_mask" in options:
+            block.tile_mask = options.pop("tile_mask")
         results = block.run(stream, maps)
         assert len(results) == len(frames) == len(maps), (self.name, len(results), len(frames), len(maps))
         self.beats += stream
@@ -776,6 +793,7 @@ class Run:
         for result in results:
             self.words.append(result)
         self.results += results
+        self.old_words += old_words
         record["beat_end"] = len(self.beats)
         record["map_end"] = len(self.maps)
         record["word_end"] = len(self.words)
@@ -789,6 +807,8 @@ class Run:
         for key, value in zip(names, block.counters):
             record[key] = value
         record["status"] = 2 if block.frame_lost else 0
+        for register in range(3):
+            record["mask%d" % register] = block.read_mask(register)
         self.segments.append(record)
         return results
 
@@ -812,7 +832,7 @@ def word_record(result):
     )
 
 
-def write_run(folder, run):
+def write_run(folder, run, word_bits=80):
     write_hex(
         os.path.join(folder, run.name + ".beats.hex"),
         97,
@@ -823,7 +843,11 @@ def write_run(folder, run):
         224,
         (tile | (cell << 96) for tile, cell in run.maps),
     )
-    write_hex(os.path.join(folder, run.name + ".words.hex"), 80, (word_record(r) for r in run.words))
+    write_hex(
+        os.path.join(folder, run.name + ".words.hex"),
+        word_bits,
+        (word_record(r) | (old << 80) for r, old in zip(run.words, run.old_words)),
+    )
     records = []
     for record in run.segments:
         value = 0
@@ -1136,7 +1160,223 @@ def build(rng):
             sum(bin(r.word).count("1") for r in results) / len(results))
     runs.append(run)
 
-    return tables, runs, summary
+    return tables, runs, summary, (enabled, decoys)
+
+
+# Release 1.3: the tile mask
+
+MASK_SEED = 1303
+ALL_TILES = (1 << gm.TILES) - 1
+
+
+def tile_position(index):
+    for row in range(10):
+        for column in range(10):
+            if gm.tile_index(row, column) == index:
+                return row, column
+    raise ValueError(index)
+
+
+def event_points(tables, views):
+    """Per tower, the x and y points of its kept survivors and whether it overflowed."""
+    kept, dropped, _ = gm.Block(tables).match(views)
+    points = []
+    for tower in range(gm.TOWERS):
+        x_points, y_points = set(), set()
+        for survivor in kept[tower]:
+            road = gm.decode_road(tables[tower // 2][survivor.road_index])
+            point = gm.fit(road, survivor.view, survivor.hit_code, tower)
+            (y_points if survivor.view else x_points).add(point)
+        points.append((x_points, y_points, dropped[tower] > 0))
+    return points
+
+
+def reached_tiles(x_points, y_points):
+    return {gm.tile_index(y[0], x[0]) for x in x_points for y in y_points} - {None}
+
+
+def judged(tables, frames, maps, tile_mask):
+    block = gm.Block(tables)
+    block.tile_mask = tile_mask
+    return [r.word for r in block.run([beat for frame in frames for beat in frame], maps)]
+
+
+def hot_event(rng, tables, hot, towers):
+    """A physics-like event whose tile map has every tile of hot set. Each
+    tower that reaches a hot tile also reaches a hit cell and no other hit
+    tile, so it is accepted exactly when its hot tiles are masked."""
+    while True:
+        picks = [rng.choice(towers) for _ in range(2)] + [rng.randrange(gm.TOWERS)]
+        views, (tile_map, cell_map) = physics_event(rng, picks)
+        spared = 0
+        for x_points, y_points, overflow in event_points(tables, views):
+            tiles = reached_tiles(x_points, y_points)
+            if overflow or not tiles & hot:
+                continue
+            x_point, y_point = rng.choice(sorted((x, y) for x in x_points for y in y_points))
+            cell_map |= 1 << (16 * y_point[1] + x_point[1])
+            for index in tiles - hot:
+                tile_map &= ~(1 << index)
+            spared += 1
+        if spared:
+            for index in hot:
+                tile_map |= 1 << index
+            return frame_beats(views), (tile_map, cell_map)
+
+
+def hot_events(rng, tables, hot, towers, count):
+    frames, maps = [], []
+    for _ in range(count):
+        frame, event_map = hot_event(rng, tables, hot, towers)
+        frames.append(frame)
+        maps.append(event_map)
+    return frames, maps
+
+
+def home_tower(index):
+    row, column = tile_position(index)
+    return 4 * ((row - 1) // 2) + (column - 1) // 2
+
+
+def tile_probes(reached, covered):
+    """Hit tiles for one event: each probe is the only hit tile of one tower,
+    and towers with the fewest new tiles choose first."""
+    probes, observers = set(), []
+    for tiles in sorted(reached, key=lambda tiles: (len(tiles - covered), sorted(tiles))):
+        if tiles & probes:
+            continue
+        fresh = [i for i in sorted(tiles - covered) if not any(i in other for other in observers)]
+        if fresh:
+            probes.add(fresh[0])
+            observers.append(tiles)
+    return probes
+
+
+SWEEP_POOL = 400
+
+
+def sweep_events(rng, tables, enabled, decoys):
+    """Directed events with every cell hit, whose tile maps give each of the
+    96 tiles a tower that reaches it as its only hit tile. Under a mask and
+    then under its complement, every mask bit decides one tower both ways.
+    Events are picked from a pool, each time the one that adds most tiles."""
+    pool = []
+    for _ in range(SWEEP_POOL):
+        views, _ = directed_event(rng, tables, enabled, decoys)
+        reached = [reached_tiles(x, y) for x, y, overflow in event_points(tables, views) if not overflow]
+        pool.append((views, [tiles for tiles in reached if tiles]))
+    covered = set()
+    frames, maps = [], []
+    while len(covered) < gm.TILES:
+        views, reached = max(pool, key=lambda entry: len(tile_probes(entry[1], covered)))
+        probes = tile_probes(reached, covered)
+        assert probes, sorted(set(range(gm.TILES)) - covered)
+        covered |= probes
+        frames.append(frame_beats(views))
+        maps.append((sum(1 << index for index in probes), (1 << 128) - 1))
+    return frames, maps
+
+
+def mask_registers(rng):
+    """Writes to the three mask registers, each with the mask that the model
+    reads back after it: data, strobe, register, address bits 1:0, mask."""
+    block = gm.Block()
+    rows = []
+
+    def write(register, data, strobe, low_bits=0):
+        block.write_mask(register, data, strobe)
+        rows.append(data | (strobe << 32) | (register << 36) | (low_bits << 38) | (block.tile_mask << 40))
+
+    for register in range(3):
+        write(register, gm.MASK32, 0xF)
+        # Each byte alone, to 0 and back, with every other byte of the data inverted too
+        for _ in range(2):
+            for byte in range(4):
+                write(register, ~block.read_mask(register) & gm.MASK32, 1 << byte)
+        write(register, ~block.read_mask(register) & gm.MASK32, 0)
+        write(register, rng.getrandbits(32), 0xF)
+        write(register, rng.getrandbits(32), 0)
+        for strobe in rng.sample((3, 5, 6, 7, 9, 10, 11, 12, 13, 14), 2):
+            write(register, rng.getrandbits(32), strobe, rng.randrange(1, 4))
+    for register in range(3):
+        write(register, 0, 0xF)
+    return rows
+
+
+def build_mask(rng, tables, runs, directed):
+    """Mask items that follow each run's own segments, with the model's
+    state where that run ended."""
+    enabled, decoys = directed
+    ended = {run.name: run for run in runs}
+    mask_runs = []
+
+    def follow(name):
+        run = Run(name)
+        run.block = ended[name].block
+        return run, run.block, ended[name].segments[-1]["table"]
+
+    def flips(table, frames, maps, first, second):
+        return [a != b for a, b in zip(judged(table, frames, maps, first), judged(table, frames, maps, second))]
+
+    # Mask against both resets: an AXI reset in mid-traffic keeps it, a core reset clears it
+    run, block, table_id = follow("core_reset")
+    hot = {gm.tile_index(2, 3)}
+    tile_mask = (1 << min(hot)) | (rng.getrandbits(32) << 64)
+    frames, maps = hot_events(rng, tables[table_id], hot, [home_tower(min(hot))], 4)
+    assert all(flips(tables[table_id], frames, maps, 0, tile_mask))
+    run.segment(block, table_id, tables[table_id], frames, maps, FLAG_MASK | FLAG_COUNTERS | FLAG_AXI_RESET,
+                tile_mask=tile_mask, axi_reset_word=1)
+    frames, maps = hot_events(rng, tables[table_id], hot, [home_tower(min(hot))], 3)
+    run.segment(block, table_id, tables[table_id], frames, maps, cut_kind=CUT_RESET_BEAT, cut_frame=1, cut_beat=7)
+    frames, maps = hot_events(rng, tables[table_id], hot, [home_tower(min(hot))], 3)
+    assert all(flips(tables[table_id], frames, maps, 0, tile_mask))
+    run.segment(block, table_id, tables[table_id], frames, maps, FLAG_COUNTERS, after_reset=True)
+    mask_runs.append(run)
+
+    # Maps taken while stopped, then the mask written while idle: set, then cleared
+    run, block, table_id = follow("stop")
+    hot = {gm.tile_index(4, 5)}
+    others = rng.getrandbits(gm.TILES) & ~(1 << min(hot)) & rng.getrandbits(gm.TILES)
+    frames, maps = hot_events(rng, tables[table_id], hot, [home_tower(min(hot))], 3)
+    run.segment(block, table_id, tables[table_id], frames, maps, FLAG_MASK | FLAG_COUNTERS, tile_mask=others)
+    for tile_mask in (others | 1 << min(hot), others):
+        frames, maps = hot_events(rng, tables[table_id], hot, [home_tower(min(hot))], 3)
+        assert all(flips(tables[table_id], frames, maps, block.tile_mask, tile_mask))
+        run.segment(block, table_id, tables[table_id], frames, maps, FLAG_MASK_STOPPED | FLAG_COUNTERS,
+                    tile_mask=tile_mask)
+    mask_runs.append(run)
+
+    # Every mask bit decides a tower both ways; a full mask leaves the cells to decide
+    run, block, table_id = follow("edges")
+    frames, maps = sweep_events(rng, tables[table_id], enabled, decoys)
+    tile_mask = rng.getrandbits(gm.TILES)
+    decided = 0
+    for value in (tile_mask, ~tile_mask & ALL_TILES):
+        results = run.segment(block, table_id, tables[table_id], frames, maps, FLAG_MASK | FLAG_COUNTERS,
+                              tile_mask=value)
+        decided ^= sum(r.word << (16 * number) for number, r in enumerate(results))
+    assert bin(decided).count("1") >= gm.TILES
+    frames, maps = [], []
+    for _ in range(8):
+        views, event_map = directed_event(rng, tables[table_id], enabled, decoys)
+        frames.append(frame_beats(views))
+        maps.append(event_map)
+    results = run.segment(block, table_id, tables[table_id], frames, maps, FLAG_MASK | FLAG_COUNTERS,
+                          tile_mask=ALL_TILES)
+    assert any(flips(tables[table_id], frames, maps, 0, ALL_TILES))
+    assert sum(16 - bin(r.word).count("1") for r in results) > 0
+    mask_runs.append(run)
+
+    # A mask written while events run: TILE_MASK1 set in full during the third event
+    run, block, table_id = follow("maps")
+    hot = set(range(32, 64))
+    frames, maps = hot_events(rng, tables[table_id], hot, list(range(4, 12)), 8)
+    assert sum(flips(tables[table_id], frames, maps, 0, gm.MASK32 << 32)) >= 6
+    run.segment(block, table_id, tables[table_id], frames, maps, FLAG_MASK_LIVE | FLAG_COUNTERS,
+                tile_mask=gm.MASK32 << 32, cut_frame=2, cut_offset=18)
+    mask_runs.append(run)
+
+    return mask_runs, mask_registers(rng)
 
 
 def main():
@@ -1144,7 +1384,7 @@ def main():
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
     args = parser.parse_args()
     rng = random.Random(SEED)
-    tables, runs, summary = build(rng)
+    tables, runs, summary, directed = build(rng)
     os.makedirs(args.out, exist_ok=True)
     write_hex(
         os.path.join(args.out, "roads.hex"),
@@ -1159,6 +1399,16 @@ def main():
         if isinstance(value, float):
             value = "%.1f" % value
         print("%s: %s" % (key, value))
+
+    # Release 1.3's items, read by its patched bench after each run's own segments
+    mask_runs, rows = build_mask(random.Random(MASK_SEED), tables, runs, directed)
+    folder = os.path.join(args.out, "mask")
+    os.makedirs(folder, exist_ok=True)
+    write_hex(os.path.join(folder, "registers.hex"), 136, rows + [(1 << 136) - 1])
+    for run in mask_runs:
+        write_run(folder, run, 96)
+        print("mask/%-9s %3d segments %4d events, masked tile pairs %d" % (
+            run.name, len(run.segments), len(run.results), run.block.stats["masked_tile"]))
 
 
 if __name__ == "__main__":
