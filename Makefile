@@ -98,6 +98,7 @@ ci test:
 include eco/eco.mk
 include flow/gandak_trg_mu4/grade.mk
 include flow/gandak_trg_mu4/equiv.mk
+include eco/mask/mask.mk
 include signoff/own_checks.mk
 include tests/cases.mk
 
@@ -126,7 +127,7 @@ define signoff_runs
 	echo $$failed > $(SIGNOFF_STATUS)/$(1).signoff
 endef
 
-.PHONY: signoff signoff-frozen signoff-eco signoff-mu4 four-state
+.PHONY: signoff signoff-frozen signoff-eco signoff-mu4 signoff-mask four-state
 four-state:
 	@scripts/four_state.sh rtl
 
@@ -147,11 +148,15 @@ signoff-mu4: mu4-final
 	$(call signoff_runs,$(DESIGN)_mu4)
 	@failed=0; $(MAKE) --no-print-directory own-checks-mu4 || failed=1; echo $$failed > $(SIGNOFF_STATUS)/$(DESIGN)_mu4.own
 
+signoff-mask: mask-final
+	$(call signoff_runs,$(DESIGN)_mask)
+	@failed=0; $(MAKE) --no-print-directory own-checks-mask || failed=1; echo $$failed > $(SIGNOFF_STATUS)/$(DESIGN)_mask.own
+
 signoff:
 	@rm -rf $(SIGNOFF_STATUS)
-	@$(MAKE) --no-print-directory -j3 -k signoff-frozen signoff-eco signoff-mu4 || true
+	@$(MAKE) --no-print-directory -j4 -k signoff-frozen signoff-eco signoff-mu4 signoff-mask || true
 	@failed=0; \
-	for name in $(DESIGN) $(DESIGN)_eco $(DESIGN)_mu4; do \
+	for name in $(DESIGN) $(DESIGN)_eco $(DESIGN)_mu4 $(DESIGN)_mask; do \
 	  for part in signoff own; do \
 	    file=$(SIGNOFF_STATUS)/$$name.$$part; \
 	    count=$$(cat $$file 2>/dev/null || echo 1); \

@@ -49,6 +49,14 @@ step grade_four_state env DESIGN_JSON=design_mu4.json OWN_OUT=build/ci/grade scr
 
 step gating_equiv make gating-equiv
 
+# Release 1.3's RTL and bench are patched copies, which make writes first.
+step mask_sources make mask-src
+
+step mask_bench signoff_step build/ci/mask_bench signoff/gandak_trg_mask.toml \
+    --only lock,design,bench,mutants,coverage --out build/signoff/ci-mask-sources
+
+step mask_four_state env DESIGN_JSON=design_mask.json OWN_OUT=build/ci/mask scripts/four_state.sh rtl
+
 step eco_lock signoff_step build/ci/eco_lock signoff/gandak_trg_eco.toml \
     --only lock --out build/signoff/ci-eco-lock
 
