@@ -5,8 +5,8 @@ The plan was reviewed against the requirements before design work, by
 working concrete cases through it: normal events, limits and errors, resets
 and mode changes, and the budgets. A second pass over the plan and the
 requirements added cases S1 to S5, and the review of the faster grade's plan
-(four match units on the updated kit) added R11 to R15, and the review of its power recovery
-added R16 to R19. Each row gives the case that failed, the
+(four match units on the updated kit) added R11 to R15, the review of its power recovery
+added R16 to R19, and the review of the hot-tile mask (release 1.3) added R20 to R23. Each row gives the case that failed, the
 fix now in the specification, and the testbench run (``+test=NAME``) or flow
 run that covers it.
 
@@ -138,3 +138,23 @@ run that covers it.
      - low
      - The planned size stays at release 1.1's 49,352, and the final database's count is reported with its clock tree and hold buffers on lines of their own.
      - ``scripts/cell_count.py`` on release 1.2's synthesis in ``make own-checks-mu4``, and ``scripts/final_cells.py`` on its final netlist
+   * - R20
+     - Software writes 0x0000_0020 to 0x0030 with ``WSTRB`` 0xF. The table engine decodes offsets 0 to 2 and 4 to 10 only, answers DECERR, and the hot tile keeps vetoing. A register command carries only ``WSTRB[0]``, so a write to byte 1 alone cannot be honoured.
+     - high
+     - The patch includes the table engine, whose decode takes offsets 12 to 14, and a register command carries ``WSTRB[3:1]`` in command data bits 33 to 35, which every chain stage holds for table data.
+     - the patched bench's full and single-byte writes and reads of each mask register (``axi_registers``), and sign-off's ``equiv`` and ``rtl`` on release 1.3's final netlist
+   * - R21
+     - Software clears ``RUN``, polls ``IDLE``, writes the mask and sets ``RUN``. While stopped, the next map moved to the head entry, so with a mask applied as maps enter, that event is still vetoed by the hot tile.
+     - medium
+     - The mask acts at the decision's tile input (``head_tile & ~mask``), and both map entries are unchanged.
+     - the patched bench's item that lets maps arrive while stopped, writes the mask while idle and checks the next event against the model (``stop``)
+   * - R22
+     - One ``slgcp_1`` per 32-bit word drives 32 clock pins, beyond the kit's fanout of 8, and hung straight from a tap its flops clock early, so hold repair must add delay on hub paths with no start cell movable. A byte write would also need a hold mux on every mask flop.
+     - medium
+     - One gate per byte (12 gates of 8 flops), enabled by that byte's write and the core reset, hung from the nearest hub leaf with ``buf_4`` stages set from the timer's arrivals as release 1.2's clock stage sets them. ``[frozen]`` ``except`` names the new gates, stages and flops.
+     - sign-off's fanout, slew, clock and ``frozen`` checks on release 1.3, and the patched bench's byte writes
+   * - R23
+     - The repair rounds stop at the target of +0.030 ns, and sign-off, which times each corner in a session of its own, read +0.0277 ns in run ``power7``. Release 1.2's rounds left +0.022 ns at the slow corner.
+     - medium
+     - Release 1.3's rounds repair hold to 40 ps at the slow, typical and fast corners, in the functional mode and in scan shift, with 100 ps more hold uncertainty between the two clocks.
+     - sign-off's hold at every corner (at least +0.030 ns) and the crossing hold at the fast corner (at least 0.05 ns each way) on release 1.3

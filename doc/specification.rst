@@ -997,3 +997,86 @@ keep more than the 50 ps by which the chip may misalign the clock pins.
 On the workload at the typical corner the grade draws 41.25 mW (release run
 ``release12``), against 50.63 mW in release 1.1. The clock network, the tree,
 the gates and the flops' internal power, comes to 29.84 mW of it.
+
+Hot-tile mask (release 1.3)
+---------------------------
+
+A veto tile whose discriminator sticks at 1 vetoes every tower whose tracks
+reach it, and those towers are lost for as long as the tile stays on. Release
+1.3 adds a mask of such tiles to the faster grade. It is a functional ECO on
+release 1.2's routed and signed-off database, so the rest of that layout stays
+as it is. The interface gives the three registers and the rule (section Tile
+mask).
+
+RTL
+~~~
+
+The change is a patch, ``eco/mask/rtl.patch``, which ``make mask-src``
+applies to copies of the grade's sources in ``build/gandak_trg_mask/src``. The
+grade's own files, release 1.0's sources and the locked testbench are not
+touched, so release 1.0 and release 1.2 rebuild byte-identical from the same
+tip. The patched testbench is ``eco/mask/tb.patch`` on a copy of the bench in
+the same folder.
+
+* The table engine decodes word offsets 12 to 14 as registers. A register
+  command now carries all four ``WSTRB`` bits, in command data bits 32 to 35.
+  On a table command those bits carry write data, so every chain stage already
+  holds them and no chain flop is added.
+* The register file holds the mask in twelve bytes. Each byte sits behind a
+  ``gt_clock_gate`` of its own that opens on a write with that byte's strobe
+  or on the core reset, and ``scan_mode`` opens it in test. Eight flops per
+  gate keep the gate within the kit's fanout of 8, and a byte write needs no
+  hold mux.
+* The decision reads ``head_tile & ~tile_mask``. Both map entries still load
+  the maps as they arrive, so the map ports' input paths do not change.
+* ``ID[15:8]`` reads 2.
+
+The mask is read when a tower is decided. A map that entered the block while
+it was stopped is therefore judged with the mask of the moment its towers are
+decided, which is what software expects after writing the mask while
+``STATUS.IDLE`` is 1. A write during a run changes all of its bytes at one
+``core_clk`` edge, between two tower decisions, before its response leaves
+the block.
+
+ECO on the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No tool computes the patch. The patched RTL is synthesized with the grade's
+script, and that netlist is sign-off's reference for ``equiv``. The database
+edit (``eco/mask/patch.tcl``) starts from release 1.2's grade final database
+and makes the smallest change at each point that the RTL changed:
+
+* The mask flops, their gates and their cones (the gate enables and the
+  flops' data) are copied from the new netlist by ``scripts/mask_patch.py``,
+  which stops at the registers and ports that both netlists share. Registers
+  are matched by name, or by the net they drive where release 1.2's synthesis
+  named them after another one (``u_register_file.cmd_strobe_reg`` drives
+  ``hub_cmd_data[32]``).
+* Each of the 96 head entry flops gets a ``nor2b`` in front of the decision's
+  pin, which passes the tile where its mask bit is 0. The flop's scan output
+  stays as it was.
+* The hub's response register gains the read terms of the three mask words
+  in front of its data pins: an ``a22oi`` and a ``nand2`` per bit, and a
+  ``nand3b`` that joins them to the old data. Bit 8 drops the identification
+  term and bit 9 takes it.
+* The table engine gains a decode of word offsets 12 to 14 from the front
+  end's address registers. Where such an access is taken, ``ack`` stays low,
+  ``busy`` rises, a command goes east and the answer fields hold, and
+  elsewhere every register keeps its old next state. The three strobe bits go
+  into command data bits 33 to 35 through an ``or2`` each.
+
+A new cell starts at the mean of the pins it connects and is legalized with
+every start cell locked. A new load on a buffered start net takes the copy
+whose driver is nearest. The mask flops are scan flops and join the hub chain
+at the link nearest to them, between two head entry flops, which makes chain
+9 longer by 96 flops (972 flops). Each mask gate hangs from the hub leaf net nearest to
+it, and takes ``buf_4`` stages behind it, set from the timer's arrivals at the
+slow corner so that its flops meet the hub's mean, as release 1.2's clock
+stage sets every gated branch. The changed nets are routed again, with antenna
+repair and fill, and the layout is extracted at sign-off's corner scaling.
+
+Three repair rounds follow, in the functional mode, in scan shift and in the
+functional mode again. Release 1.2's cells are ``dont_touch`` in them, so
+only new cells are added and sized. Hold is repaired to 40 ps at every
+corner, and the paths between the two clocks see 100 ps more hold
+uncertainty there, as in release 1.2's rounds.

@@ -494,22 +494,24 @@ foreach tile [array names mask_flop] {
 }
 
 # Mask clocks
-# Each gate hangs from the hub's leaf net nearest to it. Its flops then arrive early against the
-# hub's flops, as any gated branch did before release 1.2's clock stage balanced it, so each
-# gate takes buf_4 stages behind it, set from the timer's arrivals at the slow corner as that
-# stage sets them.
+# Each gate hangs from the nearest of the hub's leaf nets that still has room for it within the
+# kit's fanout of 8. Its flops then arrive early against the hub's flops, as any gated branch
+# did before release 1.2's clock stage balanced it, so each gate takes buf_4 stages behind it,
+# set from the timer's arrivals at the slow corner as that stage sets them.
 set leaves {}
 foreach net [$block getNets] {
   if {[string match clknet_leaf_*_clock_tap_hub_net [$net getName]]} {
     lappend leaves $net
+    set leaf_loads($net) [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
   }
 }
-foreach index [array names mask_gate] {
+foreach index [lsort -integer [array names mask_gate]] {
   set gate $mask_gate($index)
   lassign [$gate getLocation] x y
   set best ""
   set distance inf
   foreach net $leaves {
+    if {$leaf_loads($net) >= 8} continue
     lassign [[$net getFirstOutput] getAvgXY] - lx ly
     set d [expr {abs($lx - $x) + abs($ly - $y)}]
     if {$d < $distance} {
@@ -517,6 +519,10 @@ foreach index [array names mask_gate] {
       set best $net
     }
   }
+  if {$best eq ""} {
+    error "no hub leaf net has room for mask gate $index"
+  }
+  incr leaf_loads($best)
   [$gate findITerm CLK] disconnect
   [$gate findITerm CLK] connect $best
   set hang($index) [$best getName]

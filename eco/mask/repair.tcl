@@ -52,29 +52,12 @@ foreach corner {slow fast typ} {
   read_spef -corner $corner $::env(BUILD_DIR)/$from.$corner.spef
 }
 
-# Start cells
-# Release 1.2's cells keep their masters and places, so the resizer may add and size new cells
-# only.
-set handle [open $out/start_cells.txt]
-set start_cells [split [string trim [read $handle]] "\n"]
-close $handle
-set kept 0
-foreach name $start_cells {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL"} {
-    $inst setDoNotTouch 1
-    incr kept
-  }
-}
 set misses [electrical_misses $out/$round.before.txt]
-progress "$mode mode, $kept start cells kept, [corner_line], $misses slew, load and fanout misses"
+progress "$mode mode, [corner_line], $misses slew, load and fanout misses"
 
 # Nothing to repair
 # Hold is repaired to 40 ps at every corner and setup to the rounds' margin.
 if {[hold_worst] >= 0.04 && [sta::worst_slack -max -scene slow] >= 0.15 && !$misses} {
-  foreach inst [$block getInsts] {
-    $inst setDoNotTouch 0
-  }
   save_stage $to
   foreach corner {slow fast typ} {
     file copy -force $::env(BUILD_DIR)/$from.$corner.spef $::env(BUILD_DIR)/$to.$corner.spef
@@ -92,6 +75,21 @@ proc net_pins {net} {
 }
 
 remove_fillers
+
+# Start cells
+# Release 1.2's cells keep their masters and places. The resizer cannot be held off them with
+# dont_touch, since a hold buffer in front of a start flop's pin then fails, so it runs without
+# pin swaps, buffer removal or downsizing, and any start cell that it sized is set back after it.
+set handle [open $out/start_cells.txt]
+set start_cells [split [string trim [read $handle]] "\n"]
+close $handle
+set start_master [dict create]
+foreach name $start_cells {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    dict set start_master $name [[$inst getMaster] getName]
+  }
+}
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [cell_state $inst]
@@ -112,7 +110,7 @@ if {$mode eq "func"} {
   repair_design -slew_margin 5 -cap_margin 5
   set_max_transition 100 [current_design]
   set_case_analysis 0 [get_ports scan_mode]
-  repair_timing -setup -setup_margin 0.15 -repair_tns 100
+  repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_pin_swap -skip_buffer_removal -skip_size_down
 }
 set_clock_uncertainty -hold 0.15 -from [get_clocks core_clk] -to [get_clocks axi_clk]
 set_clock_uncertainty -hold 0.15 -from [get_clocks axi_clk] -to [get_clocks core_clk]
@@ -120,6 +118,19 @@ repair_timing -hold -hold_margin 0.04
 set_clock_uncertainty -hold 0.05 -from [get_clocks core_clk] -to [get_clocks axi_clk]
 set_clock_uncertainty -hold 0.05 -from [get_clocks axi_clk] -to [get_clocks core_clk]
 progress "repair done, [corner_line] before routing"
+
+set restored 0
+dict for {name master} $start_master {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "the repair removed start cell $name"
+  }
+  if {[[$inst getMaster] getName] ne $master} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    incr restored
+  }
+}
+progress "$restored start cells set back to their masters, [corner_line]"
 
 # Legalizing
 # Unchanged cells are locked, so that only new and resized cells move.
@@ -137,9 +148,6 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
-}
 
 # Nets to route again
 set changed_cells [dict create]

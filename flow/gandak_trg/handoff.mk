@@ -1,4 +1,5 @@
-# Gandak-TRG hand-off views and reports of release 1.0 (frozen and ECO) and of the faster grade
+# Gandak-TRG hand-off views and reports of release 1.0 (frozen and ECO), of the faster grade and
+# of release 1.3
 
 HANDOFF_DIR := build/handoff
 HANDOFF_KIT := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -32,7 +33,15 @@ HANDOFF_MU4_LIB_typ ?= $(HANDOFF_ECO_LIB_typ)
 HANDOFF_MU4_LIB_fast ?= $(HANDOFF_ECO_LIB_fast)
 HANDOFF_MU4_RULES ?= $(HANDOFF_ECO_RULES)
 
-.PHONY: handoff handoff-frozen handoff-eco handoff-mu4 handoff-views pins-doc pins-check
+# Release 1.3, the hot-tile mask on the faster grade
+HANDOFF_MASK_ODB ?= build/gandak_trg_mask/final/final.odb
+HANDOFF_MASK_GDS ?= build/gandak_trg_mask/final/gandak_trg.gds
+HANDOFF_MASK_LIB_slow ?= $(HANDOFF_ECO_LIB_slow)
+HANDOFF_MASK_LIB_typ ?= $(HANDOFF_ECO_LIB_typ)
+HANDOFF_MASK_LIB_fast ?= $(HANDOFF_ECO_LIB_fast)
+HANDOFF_MASK_RULES ?= $(HANDOFF_ECO_RULES)
+
+.PHONY: handoff handoff-frozen handoff-eco handoff-mu4 handoff-mask handoff-views pins-doc pins-check
 
 # One database at a time, each in a make of its own with the database's files
 handoff_variables = HANDOFF_NAME=$(1) HANDOFF_ODB=$(HANDOFF_$(2)_ODB) HANDOFF_GDS=$(HANDOFF_$(2)_GDS) \
@@ -43,6 +52,7 @@ handoff:
 	@$(MAKE) --no-print-directory handoff-frozen
 	@$(MAKE) --no-print-directory handoff-eco
 	@$(MAKE) --no-print-directory handoff-mu4
+	@$(MAKE) --no-print-directory handoff-mask
 
 handoff-frozen:
 	@$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-views $(call handoff_variables,frozen,FROZEN)
@@ -52,6 +62,9 @@ handoff-eco:
 
 handoff-mu4:
 	@$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-views $(call handoff_variables,mu4,MU4)
+
+handoff-mask:
+	@$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-views $(call handoff_variables,mask,MASK)
 
 ifdef HANDOFF_NAME
 HANDOFF_OUT := $(HANDOFF_DIR)/$(HANDOFF_NAME)
@@ -129,13 +142,13 @@ pins-doc: $(HANDOFF_FROZEN_ODB)
 	  { tail -n 30 $(PINS_BUILD)/pins_doc.log; exit 1; }
 	@grep '^pins:' $(PINS_BUILD)/pins_doc.log
 
-PINS_DATABASES ?= frozen eco mu4
+PINS_DATABASES ?= frozen eco mu4 mask
 
 pins-check: $(foreach name,$(PINS_DATABASES),$(HANDOFF_$(shell echo $(name) | tr a-z A-Z)_ODB))
 	@rm -rf $(addprefix $(PINS_BUILD)/,$(PINS_DATABASES))
 	@mkdir -p $(PINS_BUILD)
 	@for name in $(PINS_DATABASES); do \
-	  database=$$(case $$name in frozen) echo $(HANDOFF_FROZEN_ODB);; eco) echo $(HANDOFF_ECO_ODB);; mu4) echo $(HANDOFF_MU4_ODB);; esac); \
+	  database=$$(case $$name in frozen) echo $(HANDOFF_FROZEN_ODB);; eco) echo $(HANDOFF_ECO_ODB);; mu4) echo $(HANDOFF_MU4_ODB);; mask) echo $(HANDOFF_MASK_ODB);; esac); \
 	  PINS_DB=$$database PINS_DIR=$(PINS_BUILD)/$$name $(OPENROAD) scripts/pin_order.tcl > $(PINS_BUILD)/$$name.log 2>&1 || \
 	    { tail -n 30 $(PINS_BUILD)/$$name.log; echo "FAIL pins-check: no pin order from $$database"; exit 1; }; \
 	done
