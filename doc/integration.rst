@@ -8,7 +8,7 @@ the chip and what we hand over with it.
 Grades
 ------
 
-Three databases of the block are handed over. They share the top
+Four databases of the block are handed over. They share the top
 ``gandak_trg``, its ports, clocks, modes and constraints, the die, the SRAM
 rows and the pin order of every edge, so any of them drops into the same place
 on the chip.
@@ -36,12 +36,23 @@ on the chip.
      - 4
      - 570 cycles
      - ``build/handoff/mu4``
+   * - release 1.3, faster grade with the tile mask
+     - updated kit, by ECO on the faster grade's layout
+     - 4
+     - 570 cycles
+     - ``build/handoff/mask``
 
 The ECO and the faster grade are the ones to use with the updated kit. The
 faster grade checks one road a cycle where release 1.0 needs two, so it takes
 events about twice as fast. Its netlist, timing models and parasitics are its
 own, and the chip must be timed with them. What the concentrator must absorb
 from each grade is under "Tracker back-pressure" below.
+
+Release 1.3 is the faster grade with the mask of hot veto tiles
+(``TILE_MASK0`` to ``TILE_MASK2``, ``ID[15:8]`` reads 2). Its ports, pins and
+timing at the ports are those of the faster grade, and with the mask at 0 it
+behaves as the faster grade. Software should write the mask while
+``STATUS.IDLE`` is 1, so that every later event uses it whole.
 
 Clocks
 ------
@@ -64,7 +75,8 @@ database keeps 0.110 ns of hold slack from ``core_clk`` to ``axi_clk`` and
 constraints, and over 2.5 ns of setup slack at the slow corner. The ECO
 database keeps 0.124 and 0.058 ns, since the kit update's capacitance slowed
 the two trees apart, and the faster grade 0.153 and 0.167 ns in release 1.2
-(release 1.1's grade: 0.109 and 0.079 ns). The chip must
+and 0.164 and 0.171 ns in release 1.3 (release 1.1's grade: 0.109 and
+0.079 ns). The chip must
 therefore deliver the rising edges of ``core_clk`` and ``axi_clk`` at the pins
 within 0.05 ns of each other. The hand-offs of release 1.0 and the first run
 of release 1.1 asked for 0.07 ns: their fast-corner parasitics were scaled
@@ -165,7 +177,8 @@ block draws 46.1 mW in release 1.0, 46.2 mW after the ECO and 50.6 mW in
 release 1.1's faster grade. Release 1.2's grade gates the clocks of its
 counters and decision registers and sizes its clock tree to the load, and
 draws 41.25 mW (release run ``release12``; sign-off's clock power is 13.7 mW
-of it).
+of it). Release 1.3's grade, with the tile mask, draws 41.34 mW (run
+``mask3``).
 
 The static drop inside the block is measured with feed points at those
 crossings. We assume one chip strap pair every 150 um of the block's height,

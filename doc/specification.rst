@@ -1069,14 +1069,21 @@ A new cell starts at the mean of the pins it connects and is legalized with
 every start cell locked. A new load on a buffered start net takes the copy
 whose driver is nearest. The mask flops are scan flops and join the hub chain
 at the link nearest to them, between two head entry flops, which makes chain
-9 longer by 96 flops (972 flops). Each mask gate hangs from the hub leaf net nearest to
-it, and takes ``buf_4`` stages behind it, set from the timer's arrivals at the
-slow corner so that its flops meet the hub's mean, as release 1.2's clock
-stage sets every gated branch. The changed nets are routed again, with antenna
+9 longer by 96 flops (972 flops). The twelve gates take two ``buf_4`` leaves
+of their own, six gates each, on the root net of the hub's tap, so that the
+two new loads move the whole hub alike. Hung from the hub's existing leaves or
+from the branch net above them, they slowed the map buffer's pin entry gate,
+whose flops then clocked up to 0.25 ns late against the hub and needed hold
+buffers on every map port's path (``runs/mask_eco.rst``). Each gate takes
+``buf_4`` stages behind it, set from the timer's arrivals at the slow corner
+so that its flops meet the hub's mean, as release 1.2's clock stage sets every
+gated branch. The changed nets are routed again, with antenna
 repair and fill, and the layout is extracted at sign-off's corner scaling.
 
 Three repair rounds follow, in the functional mode, in scan shift and in the
-functional mode again. Release 1.2's cells are ``dont_touch`` in them, so
-only new cells are added and sized. Hold is repaired to 40 ps at every
+functional mode again. They add and size new cells only. The resizer runs
+without pin swaps, buffer removal or downsizing, and a start cell that it sized
+on its way is set back to its master before routing, since ``dont_touch`` on
+the start cells would also bar a hold buffer in front of a start flop. Hold is repaired to 40 ps at every
 corner, and the paths between the two clocks see 100 ps more hold
 uncertainty there, as in release 1.2's rounds.

@@ -21,7 +21,7 @@ if found:
 section = text[text.index("\nCOMPONENTS"):text.index("\nEND COMPONENTS")]
 for found in re.finditer(r"^\s*-\s+(\S+)\s+(\S+)\s+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", section, re.M):
     name, master, x, y = found.groups()
-    if name in start or master.startswith("sg13g2_fill") or master.startswith("sg13g2_decap"):
+    if name in start or master.startswith(("sg13g2_fill", "sg13g2_decap", "sg13g2_antenna")):
         continue
     added.append((int(x) / units, int(y) / units))
 if not added:
@@ -40,16 +40,19 @@ marker = layout.layer(pya.LayerInfo(1000, 0, "added"))
 for x, y in added:
     top.shapes(marker).insert(pya.DBox(x - 1.0, y - 1.0, x + 5.0, y + 5.0))
 
+# The metal in grey, so that the marks stand out
 node = view.begin_layers()
 while not node.at_end():
     props = node.current()
     name = (props.name or "").split(".")
     props.visible = len(name) == 2 and name[0] in shown and name[1] == "drawing"
+    props.fill_color = 0xc8c8c8
+    props.frame_color = 0xc8c8c8
     node.next()
 props = pya.LayerPropertiesNode()
 props.source = "1000/0@1"
-props.fill_color = 0xff0000
-props.frame_color = 0xff0000
+props.fill_color = 0xd00000
+props.frame_color = 0xd00000
 props.dither_pattern = 0
 props.name = "added cells"
 view.insert_layer(view.end_layers(), props)
@@ -60,11 +63,10 @@ view.set_config("text-visible", "false")
 view.zoom_fit()
 view.save_image(image, 1500, 320)
 
-# Detail of the region that holds the added cells
+# Detail of the hub, around the median of the added cells, over the full height of the strip
 xs = sorted(x for x, y in added)
-ys = sorted(y for x, y in added)
-low = len(added) // 20
-high = len(added) - 1 - low
-view.zoom_box(pya.DBox(xs[low] - 60, ys[low] - 60, xs[high] + 60, ys[high] + 60))
-view.save_image(detail, 1200, 800)
+middle = xs[len(xs) // 2]
+box = top.dbbox()
+view.zoom_box(pya.DBox(middle - 600, box.bottom, middle + 600, box.top))
+view.save_image(detail, 1250, 1000)
 print(f"mask_image: {len(added)} added cells marked")

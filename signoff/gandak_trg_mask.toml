@@ -71,9 +71,11 @@ name = ["*u_macro/A_DOUT*"]
 reason = "the SRAM views give A_DOUT a max_capacitance of 6.4e-14 in pF, where 64 fF is meant; the SDC sets 0.064 pF on these pins"
 
 # The ECO keeps release 1.2's pins, outline, placement and clock tree. The new cells are placed
-# with every start cell locked, and no start cell is resized.
+# with every start cell locked, no start cell is resized and none is removed. The clock tree
+# gains the mask: two leaf buffers on a hub branch net, 12 gates, their buf_4 balance stages
+# and 96 flops.
 [frozen]
 start = "build/gandak_trg_mu4/final/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "the mask's flops, gates and balance buffers are new clock-tree cells and sinks, and start cells left driving nothing are removed"
+except = ["mask_clock_leaf_*", "u_register_file.g_tile_mask*", "mask_clock_delay_*", "tile_mask*"]
+reason = "the mask's two leaf buffers, its byte gates, the buf_4 stages that balance them against the hub's flops and the 96 mask flops are new clock-tree cells and sinks of the hot-tile mask"

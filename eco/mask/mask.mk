@@ -166,3 +166,10 @@ own-checks-mask: $(MASK_GDS)
 	else grep '^FAIL' $(MASK_OWN_OUT)/scan_shift_fault.log | head -n 3 | sed 's/^/  /'; fi; \
 	echo "own checks on release 1.3's database: $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Layout pictures of release 1.3 with the cells that the ECO added (patch and repair rounds) in red
+.PHONY: mask-image
+mask-image: $(MASK_GDS) $(MASK_START_CELLS)
+	@klayout -zz -r scripts/mask_image.py -rd gds=$(MASK_GDS) -rd def_file=$(MASK_DIR)/final/$(DESIGN).def \
+	  -rd start_cells=$(MASK_START_CELLS) -rd layers=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
+	  -rd image=runs/gandak_trg_mask.png -rd detail=runs/gandak_trg_mask_detail.png

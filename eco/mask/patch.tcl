@@ -494,38 +494,57 @@ foreach tile [array names mask_flop] {
 }
 
 # Mask clocks
-# Each gate hangs from the nearest of the hub's leaf nets that still has room for it within the
-# kit's fanout of 8. Its flops then arrive early against the hub's flops, as any gated branch
-# did before release 1.2's clock stage balanced it, so each gate takes buf_4 stages behind it,
-# set from the timer's arrivals at the slow corner as that stage sets them.
-set leaves {}
+# The gates take two leaf buffers of their own, six gates each, fed from the hub's branch net
+# nearest to them. Hung from the existing leaves instead (run mask2), four gates per leaf made
+# leaf 29 slower by 87 ps, and with it the map buffer's pin entry gate, whose 224 flops then
+# clocked 0.25 ns later and took 349 hold buffers on the map ports' paths. A branch buffer
+# takes one more load with little change. The gates' flops then arrive early against the hub's
+# flops, as any gated branch did before release 1.2's clock stage balanced it, so each gate
+# takes buf_4 stages behind it, set from the timer's arrivals at the slow corner as that stage
+# sets them.
+set branches {}
 foreach net [$block getNets] {
-  if {[string match clknet_leaf_*_clock_tap_hub_net [$net getName]]} {
-    lappend leaves $net
-    set leaf_loads($net) [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+  if {[string match clknet_*_clock_tap_hub_net [$net getName]] && ![string match clknet_leaf_* [$net getName]]} {
+    set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+    if {$loads <= 6} {
+      lappend branches $net
+    }
   }
 }
-foreach index [lsort -integer [array names mask_gate]] {
-  set gate $mask_gate($index)
-  lassign [$gate getLocation] x y
+set gates_by_x [lsort -integer -index 1 [lmap index [array names mask_gate] {
+  list $index [lindex [$mask_gate($index) getLocation] 0]
+}]]
+set leaf_groups [list [lrange $gates_by_x 0 5] [lrange $gates_by_x 6 11]]
+set leaf 0
+foreach group $leaf_groups {
+  set xs {}
+  set ys {}
+  foreach item $group {
+    lassign [$mask_gate([lindex $item 0]) getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
   set best ""
   set distance inf
-  foreach net $leaves {
-    if {$leaf_loads($net) >= 8} continue
-    lassign [[$net getFirstOutput] getAvgXY] - lx ly
-    set d [expr {abs($lx - $x) + abs($ly - $y)}]
+  foreach net $branches {
+    lassign [[$net getFirstOutput] getAvgXY] - bx by
+    set d [expr {abs($bx - $x) + abs($by - $y)}]
     if {$d < $distance} {
       set distance $d
       set best $net
     }
   }
-  if {$best eq ""} {
-    error "no hub leaf net has room for mask gate $index"
+  set leaf_net [clock_buffer mask_clock_leaf_$leaf sg13g2_buf_4 [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $best]
+  foreach item $group {
+    set index [lindex $item 0]
+    [$mask_gate($index) findITerm CLK] disconnect
+    [$mask_gate($index) findITerm CLK] connect $leaf_net
+    set hang($index) "mask_clock_leaf_$leaf from [$best getName]"
   }
-  incr leaf_loads($best)
-  [$gate findITerm CLK] disconnect
-  [$gate findITerm CLK] connect $best
-  set hang($index) [$best getName]
+  lappend new_cells [$block findInst mask_clock_leaf_$leaf]
+  incr leaf
 }
 
 proc set_mask_delay {index stages} {
@@ -599,7 +618,7 @@ foreach index [lsort -integer [array names mask_gate]] {
 }
 close $handle
 foreach inst [$block getInsts] {
-  if {[string match mask_clock_delay_* [$inst getName]] && [lsearch -exact $new_cells $inst] < 0} {
+  if {[string match mask_clock_* [$inst getName]] && [lsearch -exact $new_cells $inst] < 0} {
     lappend new_cells $inst
   }
 }
