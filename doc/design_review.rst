@@ -151,10 +151,10 @@ run that covers it.
    * - R22
      - One ``slgcp_1`` per 32-bit word drives 32 clock pins, beyond the kit's fanout of 8, and hung straight from a tap its flops clock early, so hold repair must add delay on hub paths with no start cell movable. A byte write would also need a hold mux on every mask flop.
      - medium
-     - One gate per byte (12 gates of 8 flops), enabled by that byte's write and the core reset, hung from the nearest hub leaf with ``buf_4`` stages set from the timer's arrivals as release 1.2's clock stage sets them. ``[frozen]`` ``except`` names the new gates, stages and flops.
-     - sign-off's fanout, slew, clock and ``frozen`` checks on release 1.3, and the patched bench's byte writes
+     - One gate per byte (12 gates of 8 flops), enabled by that byte's write and the core reset, on two ``buf_4`` leaves of their own fed from the nearest hub branch net, each gate with ``buf_4`` stages set from the timer's arrivals as release 1.2's clock stage sets them. ``[frozen]`` ``except`` names the new leaves, gates, stages and flops.
+     - sign-off's fanout, slew, clock and ``frozen`` checks on release 1.3 (run ``mask3``: mask flops at 3.81 to 3.84 ns against the hub's mean of 3.82 ns at the slow corner), and the patched bench's byte writes (``axi_registers``, ``reset_write``)
    * - R23
      - The repair rounds stop at the target of +0.030 ns, and sign-off, which times each corner in a session of its own, read +0.0277 ns in run ``power7``. Release 1.2's rounds left +0.022 ns at the slow corner.
      - medium
      - Release 1.3's rounds repair hold to 40 ps at the slow, typical and fast corners, in the functional mode and in scan shift, with 100 ps more hold uncertainty between the two clocks.
-     - sign-off's hold at every corner (at least +0.030 ns) and the crossing hold at the fast corner (at least 0.05 ns each way) on release 1.3
+     - sign-off's hold at every corner on release 1.3 (run ``mask3``: +0.041 / +0.044 / +0.040 ns in both modes) and the hand-off's crossing hold at the fast corner (0.164 and 0.171 ns)

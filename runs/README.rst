@@ -389,6 +389,42 @@ fix of every run that changed something.
      - 0 (main rules)
      - 1.408
      - `<release_1.2.rst>`_
+   * - mask1
+     - release 1.3 patch, routed; gates on one hub leaf (fanout 16), stopped in round 1
+     - -0.610
+     - -1.82
+     - -0.074
+     - n/a
+     - 0 (router)
+     - 1.420
+     - `<mask_eco.rst>`_
+   * - mask2
+     - sign-off, release 1.3, gates four to a hub leaf
+     - +0.544
+     - 0.00
+     - +0.040
+     - n/a
+     - 0 (main rules)
+     - 1.426
+     - `<mask_eco.rst>`_
+   * - mask3
+     - sign-off, release 1.3, gates on two leaf buffers of their own
+     - +0.570
+     - 0.00
+     - +0.040
+     - n/a
+     - 0 (main rules)
+     - 1.424
+     - `<mask_eco.rst>`_
+   * - mask4
+     - release 1.3 patch, routed; leaf buffers on the hub tap's root, stopped in round 1
+     - -0.814
+     - -3.44
+     - -0.005
+     - n/a
+     - 0 (router)
+     - 1.420
+     - `<mask_eco.rst>`_
    * - drc_extra_grade12
      - extra DRC, grade 1.2 (power8, the layout of release12)
      - n/a
@@ -411,4 +447,7 @@ layout of ``release1``, and ``gandak_trg_mu4.png`` the faster grade's signed-off
 ``release11c`` (written by the finish stage). ``gandak_trg_mu4_power8.png`` shows release 1.2's grade
 from ``power8``; ``release12``'s finish stage wrote the same file. ``signoff.csv`` holds the
 figures of ``release12`` for the three configurations as ``signoff run --record`` wrote them;
-release 1.0's rows are those of ``release1``, unchanged.
+release 1.0's rows are those of ``release1``, unchanged. Its ``gandak_trg_mask`` rows are those of
+``mask3``'s ``--record`` run. ``gandak_trg_mask.png`` and ``gandak_trg_mask_detail.png`` show
+``mask3``'s layout with the cells that the ECO added in red (``make mask-image``). Rows ``mask1`` and
+``mask4`` give the patch stage's own figures, the others sign-off's.

@@ -43,6 +43,28 @@ gandak_trg_eco,setup_slack_ns,0.921801
 gandak_trg_eco,synth_cells,34898
 gandak_trg_eco,timed_endpoints,55678
 gandak_trg_eco,wire_length_um,4.91704e+06
+gandak_trg_mask,bench_busy16_event_cycles,997
+gandak_trg_mask,bench_busy16_trk_ready_longest_low,965
+gandak_trg_mask,bench_busy16_trk_ready_low_pct,96.8
+gandak_trg_mask,bench_busy8_event_cycles,781
+gandak_trg_mask,bench_busy8_trk_ready_longest_low,771
+gandak_trg_mask,bench_busy8_trk_ready_low_pct,95.9
+gandak_trg_mask,bench_event_cycles,570
+gandak_trg_mask,bench_match_units,4
+gandak_trg_mask,cell_area_um2,1.42409e+06
+gandak_trg_mask,core_area_um2,4.46524e+06
+gandak_trg_mask,die_area_um2,4.5459e+06
+gandak_trg_mask,event_overhead_cycles,58
+gandak_trg_mask,excepted_endpoints,70
+gandak_trg_mask,exceptions,9
+gandak_trg_mask,hold_slack_ns,0.040329
+gandak_trg_mask,max_delays_ns,38
+gandak_trg_mask,period_ns,8.421
+gandak_trg_mask,power_mw,41.3401
+gandak_trg_mask,setup_slack_ns,0.570182
+gandak_trg_mask,synth_cells,49854
+gandak_trg_mask,timed_endpoints,56124
+gandak_trg_mask,wire_length_um,5.35122e+06
 gandak_trg_mu4,bench_busy16_event_cycles,997
 gandak_trg_mu4,bench_busy16_trk_ready_longest_low,965
 gandak_trg_mu4,bench_busy16_trk_ready_low_pct,96.8

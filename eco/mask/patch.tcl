@@ -497,11 +497,12 @@ foreach tile [array names mask_flop] {
 # The gates take two leaf buffers of their own, six gates each, fed from the hub's branch net
 # nearest to them. Hung from the existing leaves instead (run mask2), four gates per leaf made
 # leaf 29 slower by 87 ps, and with it the map buffer's pin entry gate, whose 224 flops then
-# clocked 0.25 ns later and took 349 hold buffers on the map ports' paths. A branch buffer
-# takes one more load with little change. The gates' flops then arrive early against the hub's
-# flops, as any gated branch did before release 1.2's clock stage balanced it, so each gate
-# takes buf_4 stages behind it, set from the timer's arrivals at the slow corner as that stage
-# sets them.
+# clocked 0.25 ns later and took 349 hold buffers on the map ports' paths. The branch net
+# moves less, though its slew still moves the pin entry by 0.21 ns (run mask3), and the root
+# net of the tap moved the hub against the slots (run mask4). The gates' flops arrive early
+# against the hub's flops, as any gated branch did before release 1.2's clock stage balanced
+# it, so each gate takes buf_4 stages behind it, set from the timer's arrivals at the slow
+# corner as that stage sets them.
 set branches {}
 foreach net [$block getNets] {
   if {[string match clknet_*_clock_tap_hub_net [$net getName]] && ![string match clknet_leaf_* [$net getName]]} {

@@ -14,8 +14,72 @@ built on the updated kit from synthesis on. Release 1.1 holds all three
 databases, each signed off. Release 1.2 keeps release 1.0's two databases and
 replaces the faster grade by one whose clock gating and clock tree sized to
 its load cut its power from 50.6 to 41.3 mW; all three are signed off.
+Release 1.3, in progress, adds a mask of hot veto tiles to the faster grade as
+a functional ECO on release 1.2's routed grade, a fourth database that is
+signed off on its own but not yet in a release run of all four.
 
 ![Routed layout of release 1.2's faster grade](runs/gandak_trg_mu4_power8.png)
+
+## Release 1.3, in progress
+
+Release 1.3 adds three registers, `TILE_MASK0` to `TILE_MASK2` at 0x0030 to
+0x0038, whose bits mask veto tiles that stick at 1 (`doc/interface.rst`,
+section "Tile mask"), and `ID[15:8]` reads 2. It is a functional ECO on
+release 1.2's grade final database: the RTL and bench changes are patches in
+`eco/mask/` that `make mask-src` applies to copies, and `eco/mask/patch.tcl`
+edits the routed database at each changed point with the start cells locked
+(`doc/specification.rst`, section "Hot-tile mask (release 1.3)"). The fourth
+database is `build/gandak_trg_mask/`, judged by `signoff/gandak_trg_mask.toml`.
+Release 1.0's sources, the grade's own files and the locked bench are not
+touched, so the other three databases build as before.
+
+Run `mask3` built it from release 1.2's grade final database of run
+`release12`, whose build folder `make` took as up to date, and judged it with
+the stage inputs of commit 848e117 (the later commits change a comment of
+`eco/mask/patch.tcl` and records only):
+
+| Configuration | Plain run | `--record` | `--release` | Own checks |
+|---|---|---|---|---|
+| `signoff/gandak_trg_mask.toml` (release 1.3) | SIGNOFF PASS, 31 passed | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed | 0 failed |
+
+| Target | Limit | Release 1.2 grade (`release12`) | Release 1.3 (`mask3`) | Check |
+|---|---|---|---|---|
+| Setup, slow corner | at least +0.50 ns | +0.561 ns | +0.570 ns | slack |
+| Hold at the slow, typical and fast corners, both modes | at least +0.030 ns | +0.022 / +0.044 / +0.034 ns | +0.041 / +0.044 / +0.040 ns | slack |
+| Crossing hold at the fast corner, each direction | at least 0.05 ns | 0.153 / 0.167 ns | 0.164 / 0.171 ns | hand-off reports |
+| Power, workload at 118.75 MHz, typical corner | at most 42.0 mW | 41.25 mW | 41.34 mW | power, `scripts/power_groups.py` |
+| Crossing skew between `core_clk` and `axi_clk` | 0.3 ns | 0.135 ns | 0.142 ns | `scripts/clock_skew.tcl` |
+| SRAM clock ahead of the mean flop arrival, slow | 0.8 to 1.0 ns | 0.81 to 0.98 ns | 0.82 to 0.99 ns | `scripts/clock_skew.tcl` |
+| Clock pin slew, typical corner | 150 ps | 95 ps | 124 ps (a mask flop) | clocks |
+| Utilization | 62% at most | 58.44% | 58.79% | `scripts/utilization.tcl` |
+| Static IR drop | 2.5% per rail | 0.07% | 0.07% | ir |
+| Cell count, synthesized | 49,352 within 20% | 49,323 | 49,854 (+1.0%) | `scripts/cell_count.py` |
+| Cell count, final, with clock tree and hold buffers apart | reported | 62,887, of which 4,971 clock tree and 2,805 hold | 63,830, of which 5,057 clock tree and 3,021 hold | `scripts/final_cells.py` |
+| Patch size (`frozen`) | reported | | 943 cells added (533 by the patch, 410 by the repair round), 0 removed, resized or moved, 2,045 nets routed again | frozen |
+| Event time, workload and busy events, mask at 0 | 600 cycles | 570, 781, 997 cycles | 570, 781, 997 cycles | bench |
+| Bench, coverage, mutants (patched bench) | 90% lines and branches, 26 of 30, 14 of 20 in control | | 12 runs pass, 100% / 98.8%, 30 of 30, 19 of 20 | bench, coverage, mutants |
+| DRC (main rules), LVS, routing, antennas, equivalence | pass | pass | pass | drc, lvs, routing, antenna, equiv, rtl |
+| Scan shift (16 chains, 1,100 cycles), four-state, flop resets, banned cells, corner files | pass | pass | pass | own checks |
+
+`make handoff-mask` built the fourth database's views and `make pins-check`
+passed on all four databases. The record of the ECO, with the patch's parts,
+the runs that led to it, the stage times and the layout pictures with the
+added cells marked (`runs/gandak_trg_mask.png`,
+`runs/gandak_trg_mask_detail.png`), is `runs/mask_eco.rst`. Release 1.3's
+worst paths are in `runs/worst_paths.rst`.
+
+Open in release 1.3:
+
+- The release run: one `make signoff` that builds all four databases from an
+  empty `build/`, each at SIGNOFF PASS with `--record` and `--release` and
+  the own checks, within five hours. It has not been run.
+- The kit's extra DRC tables on release 1.3's layout have not been run.
+- 193 of the repair round's 216 hold buffers sit on the map ports' paths: the
+  mask's two clock leaves load the hub branch net above the map buffer's pin
+  entry gate, whose 224 flops then clock 0.21 ns later at the slow corner
+  (`runs/mask_eco.rst`). On the root net of the hub's tap (run `mask4`) the
+  hub moved against the slots and the map ports' hold was worse. A branch net
+  whose subtree holds no such gate was not looked for.
 
 ## Release 1.2
 
@@ -238,6 +302,20 @@ sign-off figures exactly.
   `buf_4` stages and stops after three rounds with some branches a stage off,
   and its hold at the slow and typical corners is +0.022 and +0.044 ns, on
   scan paths into bitmap rows.
+- Release 1.3 (run `mask3`): the mask's clock leaves load the hub branch net
+  above the map buffer's pin entry gate, which clocks its 224 flops 0.21 ns
+  later at the slow corner, and 193 hold buffers on the map ports' paths make
+  up for it. The mask flops' clock pins have the design's worst clock slew at
+  the typical corner, 124 ps against the limit of 150 ps. Only one of the
+  default draw's 50 mutants lands in the mask's logic, so the mask's evidence
+  rests mostly on eight faults put into copies of its RTL, each of which the
+  patched bench caught (`runs/mask_eco.rst`).
+- The locked bench's `reset_write` run fails with `+seed=2`, 3 and 4 on
+  release 1.2 and release 1.3 alike: a table write whose address beat was
+  taken two cycles before a core reset and whose data beat came after it is
+  answered OKAY, where the bench expects no OKAY. The interface's section on
+  the core reset can be read either way, and sign-off runs seed 1 only. The
+  bench is locked, so the run stays as it is.
 - With the hand-off's corners corrected, the ECO's crossing paths keep 0.058
   ns of hold slack at the fast corner, not the 0.075 ns that the earlier
   hand-offs gave, so the integration notes now ask the chip for the two
@@ -271,6 +349,19 @@ kit update is the reason for the grade's size: without mux4 its selects are
 two-input gates (`make unit-cells` gives the count per unit).
 
 ## Status
+
+Release 1.3, in progress, at the stage inputs of commit 848e117 and run
+`mask3` unless named:
+
+- Done: the mask's RTL and bench patches, the reference model and cases, the
+  interface, the specification and R20 to R23 in the review table; the
+  patched bench's twelve runs, coverage and mutants in CI; the patch on
+  release 1.2's grade final database and its repair rounds; the fourth
+  database at SIGNOFF PASS in a plain run, with `--record` and with
+  `--release`, and its own checks; its hand-off views, and `make pins-check`
+  on all four databases.
+- Open: the release run of all four databases from an empty `build/`, and the
+  kit's extra DRC tables on release 1.3's layout.
 
 Release 1.2, closed at the stage inputs of commit 6685fa7 and run
 `release12` unless named:
@@ -325,9 +416,9 @@ released as built.
 
 ## Hand-off
 
-`make handoff` builds the three databases' views into `build/handoff/frozen/`,
-`build/handoff/eco/` and `build/handoff/mu4/` (the faster grade). They are
-built, not committed.
+`make handoff` builds the four databases' views into `build/handoff/frozen/`,
+`build/handoff/eco/`, `build/handoff/mu4/` (the faster grade) and
+`build/handoff/mask/` (release 1.3). They are built, not committed.
 
 | File | Content |
 |---|---|
@@ -341,7 +432,7 @@ built, not committed.
 
 The pin orders of the north (tracker concentrator), south (event builder) and
 west (chip integration) edges are committed in `doc/pins/`, written by
-`scripts/pin_order.tcl`. `make pins-check` writes them again from the three
+`scripts/pin_order.tcl`. `make pins-check` writes them again from the four
 databases and fails on any difference. `doc/integration.rst` says what the chip
 must provide. Short excerpts of the reports are in `runs/handoff.rst`.
 
@@ -355,8 +446,8 @@ must provide. Short excerpts of the reports are in `runs/handoff.rst`.
 | `tests/cases/` | generated test inputs and expected results (`make cases`) |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | the frozen design's Tcl flow: synthesis, floorplan, grid, placement, clock tree, routing, repair rounds, finish, hand-off; the faster grade's settings and edits of each stage in `flow/gandak_trg_mu4/` |
-| `eco/` | the late kit update: updated kit views and their check, replacement of the banned cells, repair rounds |
-| `signoff/` | sign-off configurations (frozen, ECO, faster grade, extra DRC of each), locked limits, the project's own checks |
+| `eco/` | the late kit update: updated kit views and their check, replacement of the banned cells, repair rounds; in `eco/mask/` release 1.3's RTL and bench patches, database patch, repair rounds and make rules |
+| `signoff/` | sign-off configurations (frozen, ECO, faster grade, release 1.3, extra DRC of each), locked limits, the project's own checks |
 | `scripts/` | the project's own checks and flow helpers |
 | `doc/` | specification, interface, integration notes, design review, pin orders |
 | `runs/` | run table, run records and layout pictures |
@@ -373,7 +464,7 @@ tcllib and the IHP SG13G2 PDK in `$PDK_ROOT`. Sign-off is the machine's
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks: `signoff run signoff/gandak_trg.toml --only lock,design,bench,mutants,coverage`, the kit update check and its faults, the faster grade's `--only lock,design,bench`, four-state run and `make gating-equiv`, the ECO configuration's lock check, the flow through global placement, `signoff run --early` on the placed database, the floorplan check, flop resets and four-state |
+| `make test` | the landing checks: `signoff run signoff/gandak_trg.toml --only lock,design,bench,mutants,coverage`, the kit update check and its faults, the faster grade's `--only lock,design,bench`, four-state run and `make gating-equiv`, release 1.3's patched sources with `--only lock,design,bench,mutants,coverage` and its four-state run, the ECO configuration's lock check, the flow through global placement, `signoff run --early` on the placed database, the floorplan check, flop resets and four-state |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make gating-equiv` | the grade's registers against release 1.1's grade RTL (from commit 180d049), each clock gate as a load enable, and its fault case |
 | `make place` | synthesis, floorplan and placement |
@@ -381,9 +472,10 @@ tcllib and the IHP SG13G2 PDK in `$PDK_ROOT`. Sign-off is the machine's
 | `make kit-update` | writes the updated kit views into `build/kit_update/` and checks them |
 | `make eco-final` | the ECO on the frozen final database, to its own final database and GDS in `build/gandak_trg_eco/` |
 | `make mu4-final` | the faster grade, synthesis to GDS, in `build/gandak_trg_mu4/` (`mu4-synth`, `mu4-place` and the other stages one at a time) |
+| `make mask-final` | release 1.3: the patched sources (`mask-src`), their synthesis (`mask-synth`), the patch on the grade's final database (`mask-patch`), the repair rounds and the final database and GDS in `build/gandak_trg_mask/`; `make mask-image` draws the layout pictures with the added cells marked |
 | `make unit-cells` | standard cells per design unit of both grades |
-| `make handoff` | the hand-off views and reports of the three databases |
-| `make signoff` | release 1.0 (frozen and ECO) and the faster grade from a clean checkout in three jobs, each configuration's sign-off with `--record` and then `--release` as soon as its database is built, and the project's own checks on each (`SIGNOFF_RUNS=""` gives one plain run of each) |
+| `make handoff` | the hand-off views and reports of the four databases |
+| `make signoff` | release 1.0 (frozen and ECO), the faster grade and release 1.3 from a clean checkout in four jobs, each configuration's sign-off with `--record` and then `--release` as soon as its database is built, and the project's own checks on each (`SIGNOFF_RUNS=""` gives one plain run of each) |
 
 `make test` is the test command. It prints one line per check and closes with a
 count of passed and failed checks.
