@@ -1,5 +1,40 @@
-Hand-off of releases 1.0, 1.1 and 1.2
-=====================================
+Hand-off of releases 1.0 to 1.3
+===============================
+
+Run ``mask3``
+-------------
+
+``make handoff-mask`` built release 1.3's views from ``mask3``'s final database into
+``build/handoff/mask``, and ``make pins-check`` then passed on all four databases:
+
+.. code-block:: text
+
+   PASS pins-check: north south west of the databases frozen eco mu4 mask match doc/pins
+
+From ``reports/timing.txt``:
+
+.. code-block:: text
+
+   # Worst slack in ns of build/gandak_trg_mask/final/final.odb, extracted parasitics of each corner
+   mode   corner    setup  setup_tns     hold   hold_tns crossing_hold
+   func   slow     0.570      0.000    0.041      0.000    0.528
+   func   typ      3.410      0.000    0.044      0.000    0.306
+   func   fast     3.625      0.000    0.040      0.000    0.164
+   shift  slow    11.575      0.000    0.041      0.000    0.528
+   shift  typ     14.774      0.000    0.044      0.000    0.306
+   shift  fast    16.517      0.000    0.040      0.000    0.164
+
+Setup and hold equal sign-off's figures of ``mask3`` to the ps. The crossing paths at the fast
+corner, from ``reports/crossing_func_fast.txt``:
+
+.. code-block:: text
+
+   core_clk to axi_clk  hold  slack   0.164 ns  core_alive_reg/Q to req_reg/D
+   axi_clk  to core_clk hold  slack   0.171 ns  u_axi_frontend.write_data[19]_reg/Q to engine_cmd_data[51]_reg/D
+
+Static IR drop at the typical corner on the hand-off's vector-free activity (114 mW there):
+0.40% on VDD and 0.22% on VSS (release 1.2's grade: 0.29% and 0.21% at 110.8 mW). The other three databases' views were not built again in this
+session; their records below stand.
 
 Run ``release12``
 -----------------

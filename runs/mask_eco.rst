@@ -303,6 +303,9 @@ Not run or not checked
 - The release run of all four databases from an empty ``build/`` has not been
   run: the databases above were built from release 1.2's final database as
   this checkout's ``build/`` held it.
+- The hand-off's static drop on VDD, on its vector-free activity, rose from
+  0.29% (release 1.2) to 0.40% (limit 2.5%), where sign-off's drop on the
+  workload stays at 0.07%. Where the worst point lies was not traced.
 - The patched bench was not run with seeds other than sign-off's. With
   ``+seed=2`` to ``4`` the locked bench's ``reset_write`` run fails on
   release 1.2 and release 1.3 alike ("a write taken across the core reset was
