@@ -360,6 +360,9 @@ Release 1.3, in progress, at the stage inputs of commit 848e117 and run
   database at SIGNOFF PASS in a plain run, with `--record` and with
   `--release`, and its own checks; its hand-off views, and `make pins-check`
   on all four databases.
+- CI: `make test` (`.ci/run`) on a clean clone of 0cd66e8 with an empty
+  HOME, 14 passed, 0 failed, in 20 minutes (the commits after it change
+  records only).
 - Open: the release run of all four databases from an empty `build/`, and the
   kit's extra DRC tables on release 1.3's layout.
 
