@@ -1014,8 +1014,8 @@ RTL
 The change is a patch, ``eco/mask/rtl.patch``, which ``make mask-src``
 applies to copies of the grade's sources in ``build/gandak_trg_mask/src``. The
 grade's own files, release 1.0's sources and the locked testbench are not
-touched, so release 1.0 and release 1.2 rebuild byte-identical from the same
-tip. The patched testbench is ``eco/mask/tb.patch`` on a copy of the bench in
+touched, so that release 1.0 and release 1.2 rebuild byte-identical from the
+same tip. The patched testbench is ``eco/mask/tb.patch`` on a copy of the bench in
 the same folder.
 
 * The table engine decodes word offsets 12 to 14 as registers. A register
@@ -1070,20 +1070,23 @@ every start cell locked. A new load on a buffered start net takes the copy
 whose driver is nearest. The mask flops are scan flops and join the hub chain
 at the link nearest to them, between two head entry flops, which makes chain
 9 longer by 96 flops (972 flops). The twelve gates take two ``buf_4`` leaves
-of their own, six gates each, on the root net of the hub's tap, so that the
-two new loads move the whole hub alike. Hung from the hub's existing leaves or
-from the branch net above them, they slowed the map buffer's pin entry gate,
-whose flops then clocked up to 0.25 ns late against the hub and needed hold
-buffers on every map port's path (``runs/mask_eco.rst``). Each gate takes
+of their own, six gates each, on the hub branch net nearest to them
+(``clknet_3_4_0_clock_tap_hub_net``). Hung from the hub's existing leaves
+instead, four to a leaf, they slowed leaf 29 and with it the map buffer's pin
+entry gate, an ``slgcp_1`` driving its whole subtree, whose 224 flops then
+clocked 0.25 ns late against the hub and needed hold buffers on every map
+port's path. The branch net moves the pin entry by 0.21 ns, still enough to
+cost 193 hold buffers there (``runs/mask_eco.rst``). Each gate takes
 ``buf_4`` stages behind it, set from the timer's arrivals at the slow corner
 so that its flops meet the hub's mean, as release 1.2's clock stage sets every
-gated branch. The changed nets are routed again, with antenna
-repair and fill, and the layout is extracted at sign-off's corner scaling.
+gated branch. The changed nets are routed again, with antenna repair and
+fill, and the layout is extracted at sign-off's corner scaling.
 
 Three repair rounds follow, in the functional mode, in scan shift and in the
 functional mode again. They add and size new cells only. The resizer runs
 without pin swaps, buffer removal or downsizing, and a start cell that it sized
 on its way is set back to its master before routing, since ``dont_touch`` on
-the start cells would also bar a hold buffer in front of a start flop. Hold is repaired to 40 ps at every
-corner, and the paths between the two clocks see 100 ps more hold
-uncertainty there, as in release 1.2's rounds.
+the start cells would also bar a hold buffer in front of a start flop. Hold
+is repaired to 40 ps at every corner, and the paths between the two clocks
+see 100 ps more hold uncertainty there, as in release 1.2's rounds. The
+second and third rounds found nothing to repair in run ``mask3``.

@@ -65,8 +65,9 @@ The patch script's own count of what it added to the start database (run
      - 533
 
 The start database has no cell left driving nothing after the edits, so none
-is removed. The engine's edit is 63 cells rather than the 214 that copying the
-changed registers' cones would have taken, because where an access to offsets
+is removed. The engine's edit is 63 cells, where a first version of the patch
+script that copied the changed registers' whole cones from the new netlist
+counted 214, because where an access to offsets
 12 to 14 is taken each changed register's new next state is its old one or a
 constant, and elsewhere the old one: ``ack`` takes an ``and2`` with the new
 decode, ``busy`` and ``cmd_valid`` an ``or2``, and the 34 answer fields a
