@@ -363,6 +363,13 @@ Release 1.3, in progress, at the stage inputs of commit 848e117 and run
 - CI: `make test` (`.ci/run`) on a clean clone of 0cd66e8 with an empty
   HOME, 14 passed, 0 failed, in 20 minutes (the commits after it change
   records only).
+- In that clean clone, release 1.0's and the grade's synthesized netlists
+  came out byte-identical to those of `release1` and `release12`
+  (`ef897cfab8f1`, `20c023d088a5`), and release 1.3's equal to `mask3`'s
+  (`aa5119b2fe25`). The stages after synthesis were not run there. Since
+  `release12`'s commit no stage script or source of the three earlier
+  databases has changed (`flow/gandak_trg/handoff.mk` only lists the fourth
+  database's views).
 - Open: the release run of all four databases from an empty `build/`, and the
   kit's extra DRC tables on release 1.3's layout.
 
