@@ -31,10 +31,11 @@ default draw's 50 mutants fell in the mask's logic (the decode of offsets 12 to
 
 The patched RTL synthesizes to 49,854 cells with the grade's script (release
 1.2: 49,323), 1.0% over the planned 49,352. The new flops are named after the
-``tile_mask`` bus (``tile_mask[24]_reg``), and every register of the grade
-keeps its name but one: release 1.2's synthesis named the strobe flop
-``u_register_file.cmd_strobe_reg`` after the register file's port, which the
-patch script finds by the net that it drives (``hub_cmd_data[32]``).
+``tile_mask`` bus (``tile_mask[24]_reg``). The copied cones reach 49 of
+release 1.2's registers, all by name but one: release 1.2's synthesis named
+the strobe flop ``u_register_file.cmd_strobe_reg`` after the register file's
+port, which the patch script finds by the net that it drives
+(``hub_cmd_data[32]``).
 
 Patch
 -----
@@ -67,11 +68,11 @@ The patch script's own count of what it added to the start database (run
 The start database has no cell left driving nothing after the edits, so none
 is removed. The engine's edit is 63 cells, where a first version of the patch
 script that copied the changed registers' whole cones from the new netlist
-counted 214, because where an access to offsets
-12 to 14 is taken each changed register's new next state is its old one or a
-constant, and elsewhere the old one: ``ack`` takes an ``and2`` with the new
-decode, ``busy`` and ``cmd_valid`` an ``or2``, and the 34 answer fields a
-``mux2`` that holds them. The answer's new terms sit in front of the response
+counted 214. Where an access to offsets 12 to 14 is taken, each changed
+register's new next state is a constant or its present value, and elsewhere it
+is the old next state, so ``ack`` takes an ``and2`` with the new decode,
+``busy`` and ``cmd_valid`` an ``or2``, and the 34 answer fields a ``mux2``
+that holds them. The answer's new terms sit in front of the response
 register's data pins for the same reason, so the register file's read mux
 stays as it is.
 
