@@ -416,6 +416,15 @@ fix of every run that changed something.
      - 0 (main rules)
      - 1.424
      - `<mask_eco.rst>`_
+   * - mask3r
+     - release 1.3 rebuilt in a clean clone, final netlist and DEF byte-identical to mask3's
+     - +0.570
+     - 0.00
+     - +0.040
+     - n/a
+     - n/a
+     - 1.424
+     - `<mask_eco.rst>`_
    * - mask4
      - release 1.3 patch, routed; leaf buffers on the hub tap's root, stopped in round 1
      - -0.814

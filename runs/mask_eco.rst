@@ -142,6 +142,14 @@ Runs
    against the slots. The run was stopped in its first round, and release 1.3
    keeps ``mask3``, rebuilt from the same stage inputs.
 
+``mask3r``
+   The same build in a clean clone of commit ca5bb15 (whose ``patch.tcl``
+   differs from 848e117's in a comment), with ``release12``'s grade final
+   database copied into its ``build/``: ``make mask-final`` wrote a final
+   netlist and DEF byte-identical to ``mask3``'s (MD5 a12e885c76cf and
+   bcb46bb7c031). Its stages took 54 s (synthesis), 1,068 s (patch), 1,051 s,
+   80 s and 79 s (rounds) and 34 s (finish), beside a CI run.
+
 Two more loads on the branch net still moved the pin entry: the branch
 buffer's output slew rose from 0.095 to 0.133 ns, leaf 29 came 66 ps later,
 and the pin entry gate (``sg13g2_slgcp_1`` driving 0.09 pF) turned that into

@@ -370,6 +370,10 @@ Release 1.3, in progress, at the stage inputs of commit 848e117 and run
   `release12`'s commit no stage script or source of the three earlier
   databases has changed (`flow/gandak_trg/handoff.mk` only lists the fourth
   database's views).
+- Run `mask3r`: in the same clone at commit ca5bb15, with release 1.2's grade
+  final database of `release12` copied in, `make mask-final` rebuilt release
+  1.3's final netlist and DEF byte-identical to `mask3`'s (`a12e885c76cf`,
+  `bcb46bb7c031`).
 - Open: the release run of all four databases from an empty `build/`, and the
   kit's extra DRC tables on release 1.3's layout.
 
