@@ -36,7 +36,8 @@ touched, so the other three databases build as before.
 Run `mask3` built it from release 1.2's grade final database of run
 `release12`, whose build folder `make` took as up to date, and judged it with
 the stage inputs of commit 848e117 (the later commits change a comment of
-`eco/mask/patch.tcl` and records only):
+`eco/mask/patch.tcl`, add `signoff/gandak_trg_mask_drc_extra.toml` for the
+extra DRC run and change records):
 
 | Configuration | Plain run | `--record` | `--release` | Own checks |
 |---|---|---|---|---|
@@ -360,10 +361,10 @@ Release 1.3, in progress, at the stage inputs of commit 848e117 and run
   database at SIGNOFF PASS in a plain run, with `--record` and with
   `--release`, and its own checks; its hand-off views, and `make pins-check`
   on all four databases.
-- CI: `make test` (`.ci/run`) on a clean clone of 0cd66e8 with an empty
-  HOME, 14 passed, 0 failed, in 20 minutes (the commits after it change
-  records only).
-- In that clean clone, release 1.0's and the grade's synthesized netlists
+- CI: `make test` (`.ci/run`) on a clean clone of 5496426 with an empty
+  HOME, 14 passed, 0 failed, in 21 minutes (the commits after it change
+  records only), and on 0cd66e8 before it, 14 passed in 20 minutes.
+- In the clean clone of 0cd66e8, release 1.0's and the grade's synthesized netlists
   came out byte-identical to those of `release1` and `release12`
   (`ef897cfab8f1`, `20c023d088a5`), and release 1.3's equal to `mask3`'s
   (`aa5119b2fe25`). The stages after synthesis were not run there. Since
