@@ -376,7 +376,15 @@ Release 1.3, in progress, at the stage inputs of commit 848e117 and run
   1.3's final netlist and DEF byte-identical to `mask3`'s (`a12e885c76cf`,
   `bcb46bb7c031`).
 - Open: the release run of all four databases from an empty `build/`, and the
-  kit's extra DRC tables on release 1.3's layout.
+  kit's extra DRC tables on release 1.3's layout
+  (`signoff/gandak_trg_mask_drc_extra.toml` is written for it).
+- Left open and listed for release 1.3 (Known weaknesses and
+  `runs/mask_eco.rst`): the 193 hold buffers on the map ports' paths that the
+  mask's clock leaves cost, the mask flops' clock pin slew of 124 ps (limit
+  150 ps), the mask's evidence resting mostly on eight faults rather than
+  drawn mutants, the locked bench's `reset_write` run failing with seeds 2 to
+  4 on release 1.2 and 1.3 alike, and the hand-off's static drop on VDD
+  rising from 0.29% to 0.40% (cause not traced).
 
 Release 1.2, closed at the stage inputs of commit 6685fa7 and run
 `release12` unless named:
