@@ -2,7 +2,9 @@
 // read, passes each complete access to the table engine over a four-phase
 // req and ack handshake, and keeps the response until the master takes it.
 // An access that finds the core's alive flag low before ack rises is answered
-// SLVERR, because the core can no longer do it.
+// SLVERR, because the core can no longer do it. So is a write that had a beat
+// held when the core entered reset and had not yet been passed to the core: it
+// is answered once its last beat is in, and never reaches the core.
 module gt_axi_frontend (
     input  wire        clk,
     input  wire        reset,
@@ -66,10 +68,21 @@ module gt_axi_frontend (
     reg read_held;
     reg write_issued;
     reg read_issued;
+    reg write_lost;
 
     wire address_held_next = (address_held | address_take) & ~write_response_taken;
     wire data_held_next = (data_held | data_take) & ~write_response_taken;
     wire read_held_next = (read_held | read_take) & ~read_response_taken;
+
+    // A write loses its place in the core when a beat of it is held, or taken,
+    // at an edge at which the core is in reset or not yet alive again, and the
+    // write has not been passed to the core. core_reset is 1 at an axi_clk edge
+    // from the edge at which the core enters reset, or from the axi_clk edge
+    // one core_clk cycle before it, so a beat taken at the entry edge is
+    // caught; the readies fall at that same edge.
+    wire core_down = core_reset | ~core_alive;
+    wire write_lost_next = (write_lost | ((address_held_next | data_held_next) & ~write_issued & core_down)) &
+                           ~write_response_taken;
 
     // Order of the core accesses
     // An access in progress keeps its own beats held until its response is
@@ -79,7 +92,8 @@ module gt_axi_frontend (
     wire write_pending = address_held & data_held & ~write_issued;
     wire read_pending = read_held & ~read_issued;
     wire handshake_idle = ~req & ~ack;
-    wire issue_write = handshake_idle & write_pending;
+    wire issue_write = handshake_idle & write_pending & ~write_lost;
+    wire refuse_write = write_pending & write_lost;
     wire issue_read = handshake_idle & read_pending & ~write_pending;
 
     // Answer from the core, or SLVERR once the core is gone
@@ -103,6 +117,7 @@ module gt_axi_frontend (
             read_held <= 1'b0;
             write_issued <= 1'b0;
             read_issued <= 1'b0;
+            write_lost <= 1'b0;
             req <= 1'b0;
         end else begin
             s_axi_awready <= ready_allowed & ~address_held_next;
@@ -111,13 +126,14 @@ module gt_axi_frontend (
             address_held <= address_held_next;
             data_held <= data_held_next;
             read_held <= read_held_next;
+            write_lost <= write_lost_next;
 
             if (issue_write | issue_read)
                 req <= 1'b1;
             else if (answer)
                 req <= 1'b0;
 
-            if (issue_write)
+            if (issue_write | refuse_write)
                 write_issued <= 1'b1;
             else if (write_response_taken)
                 write_issued <= 1'b0;
@@ -127,11 +143,13 @@ module gt_axi_frontend (
             else if (read_response_taken)
                 read_issued <= 1'b0;
 
-            if (answer & req_write)
+            if ((answer & req_write) | refuse_write)
                 s_axi_bvalid <= 1'b1;
             else if (write_response_taken)
                 s_axi_bvalid <= 1'b0;
-            if (answer & req_write)
+            if (refuse_write)
+                s_axi_bresp <= SLVERR;
+            else if (answer & req_write)
                 s_axi_bresp <= response;
 
             if (answer & ~req_write)

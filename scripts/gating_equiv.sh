@@ -36,6 +36,9 @@ git rev-parse --quiet --verify "$release^{commit}" >/dev/null ||
     fail_run "commit $release (release 1.1) is not in this clone, fetch the full history"
 git archive "$release" design_mu4.json rtl | tar -x -C "$work/gold" ||
     fail_run "git archive $release failed"
+# The AXI front end, which has no clock gate, is compared as it is now on both sides, since its
+# later change (writes across a core reset) is not part of the gating.
+cp rtl/gt_axi_frontend.v "$work/gold/rtl/gt_axi_frontend.v" || fail_run "cannot copy rtl/gt_axi_frontend.v"
 
 # Release 1.2's grade, copied so that the files cannot change under the run
 design_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design_mu4.json) ||

@@ -1335,6 +1335,60 @@ module gandak_trg_tb;
             fail("no write answered");
         $display("reset trials on a table write: %0d (OKAY %0d, OKAY after the reset %0d, SLVERR %0d, lost %0d)",
                  trials, outcomes[0], outcomes[1], outcomes[2], outcomes[3]);
+        split_writes();
+    endtask
+
+    // One beat of a high-half write taken at the edge on which the core enters
+    // reset, or one to three axi_clk edges before it, and the other beat after
+    // the reset. The core had not carried the write out, so it is answered
+    // SLVERR and the road keeps its old word.
+    task automatic split_writes();
+        for (int first = 0; first < 2; first++) begin
+            for (int lead = 0; lead <= 3; lead++) begin
+                int index;
+                int response;
+                logic [63:0] old_value;
+                logic [63:0] new_value;
+                logic [63:0] seen;
+                longint first_edge;
+                longint second_edge;
+                index = $urandom_range(TABLE_WORDS - 1);
+                old_value = shadow[index];
+                new_value = {$urandom, $urandom};
+                reg_write(road_address(index / 512, index % 512, 0), new_value[31:0]);
+                axi_step();
+                fork
+                    begin
+                        // Pin low here: the core is in reset from the fourth core_clk
+                        // edge, which is the second axi_clk edge from now
+                        wait_core(4);
+                        core_rst_n = 1'b0;
+                        trk_end = 0;
+                        map_end = 0;
+                        repeat (2 * AXI_RESET_CYCLES) @(negedge core_clk);
+                        core_rst_n = 1'b1;
+                        running = 1'b0;
+                    end
+                    begin
+                        wait_core(6 - 2 * lead);
+                        axi_write_ex(road_address(index / 512, index % 512, 1), new_value[63:32], 4'hF,
+                                     first ? 40 : 0, first ? 0 : 40, 0, response);
+                    end
+                join
+                wait_out_of_reset();
+                first_edge = first ? w_edge : aw_edge;
+                second_edge = first ? aw_edge : w_edge;
+                if (first_edge >= core_reset_began || second_edge <= core_reset_ended)
+                    fail($sformatf("split write %0d/%0d: beats at %0d and %0d, reset from %0d to %0d", first, lead,
+                                   first_edge, second_edge, core_reset_began, core_reset_ended));
+                read_road(index, seen);
+                if (response != SLVERR || seen !== old_value)
+                    fail($sformatf("split write %0d/%0d: %s beat %0d axi_clk edges before the core reset, the other after it, answered %0d; road %0d reads %016h, old %016h",
+                                   first, lead, first ? "data" : "address", lead, response, index, seen, old_value));
+                shadow[index] = seen;
+            end
+        end
+        $display("split writes across a core reset: 8 answered SLVERR");
     endtask
 
     task automatic rerun_event(input int segment);

@@ -372,8 +372,8 @@
      endtask
  
      // CLEAR against the increments of one event
-@@ -1337,6 +1562,103 @@
-                  trials, outcomes[0], outcomes[1], outcomes[2], outcomes[3]);
+@@ -1391,6 +1616,103 @@
+         $display("split writes across a core reset: 8 answered SLVERR");
      endtask
  
 +    // Minimum-length resets in every cycle of a mask write
@@ -476,7 +476,7 @@
      task automatic rerun_event(input int segment);
          if (!running)
              set_run(1'b1);
-@@ -1452,18 +1774,25 @@
+@@ -1506,18 +1828,25 @@
          match_units = id[7:0];
          road_cycles = match_units >= 4 ? 1 : 2;
          $display("test %s, seed %0d, period %.3f ns, %0d match units", test, seed, period_ns, match_units);
