@@ -46,8 +46,8 @@ run that covers it.
    * - R6
      - A reset asserted asynchronously on paths timed as synchronous lost an accepted access or tore a table write.
      - medium
-     - Every accepted access is answered, SLVERR where the core was reset first. Synchronous resets, and a write commit point that no reset can undo.
-     - ``reset_write``, ``reset_read``
+     - Every accepted access is answered, SLVERR where the core was reset first. Synchronous resets, and a write commit point that no reset can undo. A write with a beat held when the core enters reset, not yet passed to the core, is answered SLVERR in the front end and never reaches the core.
+     - ``reset_write`` (with its eight writes split across a core reset, at every seed), ``reset_read``
    * - R7
      - The core tree (about 3 ns) and the AXI tree (about 0.6 ns) differed by 2.4 ns at the crossing registers, costing hold delay cells and setup.
      - medium
@@ -82,11 +82,11 @@ run that covers it.
      - A synchronizer that asserted asynchronously could reach some SRAM address flops before a clock edge and the write enable after it, writing a good road over another.
      - high
      - Both synchronizers assert and release synchronously. The SRAM input flops and the table command pipeline have no reset and are fed from reset logic.
-     - ``reset_write``, ``reset_read``, and ``scripts/check_flop_resets.py`` on every netlist (no flop has an asynchronous reset)
+     - ``reset_write`` (including writes split across a core reset), ``reset_read``, and ``scripts/check_flop_resets.py`` on every netlist (no flop has an asynchronous reset)
    * - S4
      - One missing ``trk_last`` took two frames as one event, so every later word was judged against the previous event's map until a reset.
      - high
-     - From the first framing error every word is all-accept until the next core reset, shown by ``STATUS.FRAME_LOST``.
+     - The event with the first framing error and every later one up to the next core reset get the all-accept word, shown by ``STATUS.FRAME_LOST``.
      - ``framing``
    * - S5
      - The event time grows by one cycle per kept survivor, so busy events with 8 or all 16 towers at 28 survivors take 1,293 and 1,509 cycles, over the stated 1,112, and a sustained run of them holds ``trk_ready`` at 0 for all but 32 cycles of each event (up to 1,477 cycles at a stretch).

@@ -93,7 +93,9 @@ k-th frame. Each reset must be held low for at least 32 ``core_clk`` cycles
 (``core_rst_n``) or 16 ``axi_clk`` cycles (``axi_rst_n``), 269.5 ns in both
 cases, with both clocks running. A shorter pulse leaves the block in an
 undefined state. The pins are asynchronous, and the block synchronizes both
-edges.
+edges. The block's AXI domain enters reset only at the third ``axi_clk`` edge
+after ``axi_rst_n`` falls, so an AXI master that shares ``axi_rst_n`` must
+ignore ``BVALID`` and ``RVALID`` until that edge.
 
 Map timing
 ----------

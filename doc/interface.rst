@@ -35,8 +35,11 @@ The minimum lengths let the command and response pipelines along the block
 drain and let the other domain see the reset. A shorter pulse leaves the state
 of the block undefined.
 
-With ``scan_mode`` at 1 the synchronizers are bypassed and each pin acts as the
-reset of its domain directly. ``scan_mode`` is 0 in functional operation.
+With ``scan_mode`` at 1 the synchronizers are bypassed: the AXI domain is in
+reset at each ``axi_clk`` edge at which ``axi_rst_n`` is low, and the core
+domain, whose spread register stays in the path, from the second ``core_clk``
+edge after ``core_rst_n`` falls up to and including the first edge after it
+rises. ``scan_mode`` is 0 in functional operation.
 
 Ports
 -----
@@ -123,17 +126,20 @@ one veto word.
   ``trk_last``. This is one framing error, however long the frame.
 
 ``trk_ready`` is decided one cycle ahead, because it leaves the block from a
-register. While beat 31 of a frame is awaited it can be 0 for single cycles.
-In the cycle after a ``trk_last`` that ends a frame early or ends a discard it
-can still be 1, and a beat taken then begins the next frame, which is taken to
-its end even when ``RUN`` is 0.
+register. In the cycle after a ``trk_last`` that ends a frame early or ends a
+discard it can still be 1, and a beat taken then begins the next frame. That
+frame's further beats wait with ``trk_ready`` at 0 until the bitmap is free,
+which can take an event time, and the frame is then taken to its end even when
+``RUN`` is 0.
 
 After a core reset the first beat begins a frame. A framing error means that
 the block and its neighbours no longer agree on which map belongs to which
-event, so from the first framing error on every veto word is all-accept
-(``16'hFFFF``) until the next core reset. The event with the framing error and
-every later one is *forced*. ``STATUS.FRAME_LOST`` shows that state. A forced
-event does no road match and stores no survivors.
+event, so the event with the first framing error and every later one up to
+the next core reset get the all-accept word ``16'hFFFF``. These events are
+*forced*; events taken before the error keep their own words.
+``STATUS.FRAME_LOST`` shows that state. A forced event does no road match and
+stores no survivors, but still holds the bitmap, and with it ``trk_ready``, as
+long as an event that keeps no survivor.
 
 Maps
 ~~~~
@@ -142,7 +148,8 @@ Bit ``i`` of ``map_tile`` is 1 when veto tile ``i`` was hit, and bit ``i`` of
 ``map_cell`` when calorimeter cell ``i`` was hit. The k-th map transfer after
 a core reset belongs to the k-th frame. The block holds up to two maps.
 ``map_ready`` is 1 whenever the core is out of reset and fewer than two maps
-are held. A map leaves the block with its event's veto word.
+are held. A map leaves the block with its event's veto word, and
+``map_ready`` can be 1 again from the cycle after that word.
 
 An event is not judged until its map is in. A map that arrives no later than
 512 ``core_clk`` cycles after its frame's ``trk_last`` never delays the block.
@@ -341,8 +348,13 @@ Every register and counter is 0 after a core reset, and the counters wrap at
 next frame boundary: a frame that has begun is taken to its end (through its
 discarded beats after a long frame), every event taken gives its veto word once
 its map is in, and ``STATUS.IDLE`` then reads 1. ``IDLE`` is 1 when ``RUN`` is
-0, no frame is open and no event is held anywhere in the block. It is 1 after
-reset.
+0, no frame is open and no event is held anywhere in the block; maps that
+arrived ahead of their frames do not count as events held. It is 1 after
+reset. ``IDLE`` becomes 1 in the cycle after the last veto word, or with the
+write that clears ``RUN`` when nothing is held. A table access that becomes
+complete two or more ``core_clk`` cycles after that word, or no earlier than
+that write, is taken; one that becomes complete at the edge of the word or at
+the next edge is refused.
 
 Writing 1 to ``CLEAR`` sets all seven counters to 0. A counter that is
 incremented in the same cycle as the clear takes the increment alone, so no
@@ -450,9 +462,12 @@ Core reset
 ~~~~~~~~~~
 
 While the core is in reset, ``trk_ready`` and ``map_ready`` are 0. Every
-``s_axi_*ready`` is 0 from the first ``axi_clk`` rising edge at which the core
-is in reset until one ``core_clk`` cycle after the core has left reset. An AXI
-transfer taken at the edge on which the core enters reset is answered SLVERR.
+``s_axi_*ready`` falls at the first ``axi_clk`` rising edge at or after the
+third ``core_clk`` edge after ``core_rst_n`` falls (the edge at which the core
+enters reset, or one ``core_clk`` cycle before it when the core enters reset
+between two ``axi_clk`` edges), and stays 0 until one ``core_clk`` cycle after
+the core has left reset. An AXI transfer taken at the edge on which the core
+enters reset is answered SLVERR.
 Events, maps and survivors in flight are lost, no veto
 word is sent, and the registers, counters, holding register and
 ``FRAME_LOST`` return to 0. The road tables keep their contents.
@@ -460,8 +475,10 @@ word is sent, and the registers, counters, holding register and
 An AXI access that was taken before or during the core reset is still answered.
 A table write whose high half had been committed in the core before the reset
 completes in full and is answered OKAY. Every other access that the core had
-not carried out before the reset is answered SLVERR and has no lasting effect. A road is
-therefore always either its old word or the new one, never a mix.
+not carried out before the reset is answered SLVERR and has no lasting effect. A
+write with one beat taken before the core enters reset, or at that edge, and
+the other after it is answered SLVERR and has no effect. A road is therefore
+always either its old word or the new one, never a mix.
 
 After the reset the first beat of the tracker stream begins a frame. The
 tracker concentrator, the map source and the event builder are reset with
