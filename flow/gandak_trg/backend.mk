@@ -39,8 +39,10 @@ $(ROUTE): $(BUILD_DIR)/route/inputs.sha256
 # Repair on the routed and extracted database
 # Each round is a session of its own that starts from the extraction of the round before. A
 # second round repairs what the first one's new wires left, and copies a database that needs
-# nothing.
+# nothing. Then an output that the rounds left without a buffer of its own gets one beside its
+# pin (flow/gandak_trg/port_buffers.tcl).
 ECO_ROUND1 := $(BUILD_DIR)/eco/round1.odb
+ECO_ROUND2 := $(BUILD_DIR)/eco/round2.odb
 
 define run_eco
 	@mkdir -p $(BUILD_DIR)/eco
@@ -54,13 +56,19 @@ endef
 eco: $(ECO)
 
 $(BUILD_DIR)/eco/inputs.sha256: $(ROUTE) FORCE
-	@scripts/stamp.sh $@ $(ROUTE) $(SETUP) $(SDC) flow/gandak_trg/eco.tcl
+	@scripts/stamp.sh $@ $(ROUTE) $(SETUP) $(SDC) flow/gandak_trg/eco.tcl flow/gandak_trg/port_buffers.tcl
 
 $(ECO_ROUND1): $(BUILD_DIR)/eco/inputs.sha256
 	$(call run_eco,route/route,route/,eco/round1)
 
-$(ECO): $(ECO_ROUND1)
-	$(call run_eco,eco/round1,eco/round1.,eco/eco)
+$(ECO_ROUND2): $(ECO_ROUND1)
+	$(call run_eco,eco/round1,eco/round1.,eco/round2)
+
+$(ECO): $(ECO_ROUND2)
+	@echo "openroad: flow/gandak_trg/port_buffers.tcl eco/round2 > $(BUILD_DIR)/eco/ports.log"
+	@PORTS_FROM=eco/round2 PORTS_TO=eco/eco $(OPENROAD) flow/gandak_trg/port_buffers.tcl > $(BUILD_DIR)/eco/ports.log 2>&1 || \
+	  { tail -n 30 $(BUILD_DIR)/eco/ports.log; exit 1; }
+	@grep '^ports:' $(BUILD_DIR)/eco/ports.log
 
 # Final database, netlists, GDS and picture
 final gds: $(GDS)
