@@ -16,8 +16,11 @@ foreach corner {slow fast typ} {
 
 # Leads at the slow corner
 # The clock stage chooses each SRAM's tree point on estimates, and extraction can leave a lead
-# short. This view reads about 0.03 ns under the clock check's, so a clock under 0.76 ns here
-# takes its buffer's input from the tree point one stage earlier, about 0.1 to 0.17 ns.
+# short or long. This view reads 0.03 to 0.05 ns under the clock check's, so a clock under
+# 0.76 ns here takes its buffer's input from the tree point one stage earlier, and one over
+# 0.94 ns from the point one stage later: the output of the clock buffer on its net nearest to
+# the SRAM's buffer that leads on to registers, about 0.1 to 0.17 ns. A later point whose net
+# would then drive more than the fanout limit of 8 is not taken, and the stage stops.
 set arrivals [clock_arrivals core_clk]
 set flops {}
 foreach iterm [dict keys $arrivals] {
@@ -33,14 +36,38 @@ foreach sram [instances_of $sram_master] {
   set lead [expr {$core_mean - [pin_arrival $clock_pin core_clk slow]}]
   set buffer [[[$clock_pin getNet] getFirstOutput] getInst]
   puts [format "sram_clock: %s %.3f ns ahead (slow), buffer %s" [$sram getName] $lead [$buffer getName]]
-  if {$lead >= 0.76} continue
+  if {$lead >= 0.76 && $lead <= 0.94} continue
   set input [$buffer findITerm A]
-  set path [clock_path_nets $input]
-  if {[llength $path] < 2} {
-    error "no earlier tree point for [$sram getName]"
-  }
   set old_net [$input getNet]
-  set new_net [lindex $path end-1]
+  if {$lead < 0.76} {
+    set path [clock_path_nets $input]
+    if {[llength $path] < 2} {
+      error "no earlier tree point for [$sram getName]"
+    }
+    set new_net [lindex $path end-1]
+  } else {
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set new_net ""
+    set nearest ""
+    foreach load [$old_net getITerms] {
+      set stage [$load getInst]
+      if {![$load isInputSignal] || $stage eq $buffer || [string match clock_sram_* [$stage getName]]
+          || ![string match sg13g2_buf_* [[$stage getMaster] getName]]} continue
+      set output [$stage findITerm X]
+      if {[$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+      set loads [llength [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+      if {$loads >= 8} continue
+      lassign [$stage getLocation] x y
+      set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+        set new_net [$output getNet]
+      }
+    }
+    if {$new_net eq ""} {
+      error "no later tree point under the fanout limit for [$sram getName]"
+    }
+  }
   $input disconnect
   $input connect $new_net
   foreach net [list $old_net $new_net] {
