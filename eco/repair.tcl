@@ -137,7 +137,7 @@ foreach name $sram_outputs {
   set offset [expr {$y < $core_middle ? 8.0 : -8.0}]
   insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] \
     -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0 + $offset}]] \
-    -buffer_name ${round}_sram_out_$count -net_name ${round}_sram_out_net_$count
+    -buffer_name kit_${round}_sram_out_$count -net_name kit_${round}_sram_out_net_$count
   incr count
 }
 progress "$count SRAM outputs buffered at the pin"
@@ -162,8 +162,8 @@ foreach {master port} [concat $tie_high $tie_low] {
     set ys [lsort -integer [lmap iterm [concat {*}[dict values $loads]] {lindex [$iterm getAvgXY] 2}]]
     if {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] < 200000} continue
     foreach {name iterms} $loads {
-      set new_net [odb::dbNet_create $block ${round}_tie_net_$count]
-      set new_tie [odb::dbInst_create $block [$tie getMaster] ${round}_tie_$count]
+      set new_net [odb::dbNet_create $block kit_${round}_tie_net_$count]
+      set new_tie [odb::dbInst_create $block [$tie getMaster] kit_${round}_tie_$count]
       [$new_tie findITerm $port] connect $new_net
       lassign [[lindex $iterms 0] getAvgXY] - x y
       set offset [expr {$y < $core_middle ? 8000 : -8000}]
@@ -182,9 +182,11 @@ foreach {master port} [concat $tie_high $tie_low] {
 progress "$count tie cells for loads over 200 um apart"
 
 # SRAM clock buffers
-# The buffer's size barely moves its delay, so an SRAM clock that is too early takes its input
-# from a later point of the tree instead: the output of a clock buffer that its present input
-# net feeds, about 0.1 ns further on. The point that brings the lead nearest 0.9 ns is kept.
+# The buffer's size barely moves its delay, so an SRAM clock outside its window takes its input
+# from another point of the tree instead: the output of a clock buffer that its present input
+# net feeds, about 0.1 ns further on, or the input of the buffer that drives that net, one stage
+# earlier. The point that brings the lead nearest 0.9 ns is kept. The new cells of a round are
+# named kit_ROUND_*, apart from those that the frozen flow's rounds of the same name added.
 set count 0
 dict for {sram lead} $sram_leads {
   if {$lead >= 0.8 && $lead <= 1.0} continue
@@ -192,6 +194,13 @@ dict for {sram lead} $sram_leads {
   set buffer [[[[$sram findITerm A_CLK] getNet] getFirstOutput] getInst]
   set input [$buffer findITerm A]
   set points [list [$input getNet]]
+  set driver [[$input getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    set earlier [[[$driver getInst] findITerm A] getNet]
+    if {$earlier ne "NULL" && [llength [$earlier getITerms]] < 9} {
+      lappend points $earlier
+    }
+  }
   foreach iterm [[$input getNet] getITerms] {
     set inst [$iterm getInst]
     if {$inst eq $buffer || ![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
