@@ -37,10 +37,12 @@ $(ROUTE): $(BUILD_DIR)/route/inputs.sha256
 	@cat $(@D)/summary.txt
 
 # Repair on the routed and extracted database
-# Each round is a session of its own that starts from the extraction of the round before. A
-# second round repairs what the first one's new wires left, and copies a database that needs
-# nothing. Then an output that the rounds left without a buffer of its own gets one beside its
-# pin (flow/gandak_trg/port_buffers.tcl).
+# First the AXI chain and the SRAM clock points are trimmed to the routed arrivals
+# (flow/gandak_trg/clock_trim.tcl). Each round is a session of its own that starts from the
+# extraction of the stage before. A second round repairs what the first one's new wires left,
+# and copies a database that needs nothing. Then an output that the rounds left without a
+# buffer of its own gets one beside its pin (flow/gandak_trg/port_buffers.tcl).
+ECO_TRIM := $(BUILD_DIR)/eco/trim.odb
 ECO_ROUND1 := $(BUILD_DIR)/eco/round1.odb
 ECO_ROUND2 := $(BUILD_DIR)/eco/round2.odb
 
@@ -56,10 +58,18 @@ endef
 eco: $(ECO)
 
 $(BUILD_DIR)/eco/inputs.sha256: $(ROUTE) FORCE
-	@scripts/stamp.sh $@ $(ROUTE) $(SETUP) $(SDC) flow/gandak_trg/eco.tcl flow/gandak_trg/port_buffers.tcl
+	@scripts/stamp.sh $@ $(ROUTE) $(SETUP) $(SDC) flow/lib/clock_tree.tcl flow/gandak_trg/clock_trim.tcl \
+	  flow/gandak_trg/eco.tcl flow/gandak_trg/port_buffers.tcl
 
-$(ECO_ROUND1): $(BUILD_DIR)/eco/inputs.sha256
-	$(call run_eco,route/route,route/,eco/round1)
+$(ECO_TRIM): $(BUILD_DIR)/eco/inputs.sha256
+	@mkdir -p $(BUILD_DIR)/eco
+	@echo "openroad: flow/gandak_trg/clock_trim.tcl route/route > $(BUILD_DIR)/eco/trim.log"
+	@$(OPENROAD) flow/gandak_trg/clock_trim.tcl > $(BUILD_DIR)/eco/trim.log 2>&1 || \
+	  { tail -n 30 $(BUILD_DIR)/eco/trim.log; exit 1; }
+	@grep '^trim:' $(BUILD_DIR)/eco/trim.log
+
+$(ECO_ROUND1): $(ECO_TRIM)
+	$(call run_eco,eco/trim,eco/trim.,eco/round1)
 
 $(ECO_ROUND2): $(ECO_ROUND1)
 	$(call run_eco,eco/round1,eco/round1.,eco/round2)
