@@ -443,6 +443,69 @@ fix of every run that changed something.
      - 0 (extra and main rules)
      - 1.408
      - `<extra_drc.rst>`_
+   * - axifix1
+     - sign-off, grade with the mended front end (b655c87); own clock check failed, SRAM clock 1.003 ns ahead
+     - +0.594
+     - 0.00
+     - +0.036
+     - n/a
+     - 0 (main rules)
+     - 1.414
+     - `<split_write_mend.rst>`_
+   * - axifix1
+     - sign-off, frozen (b655c87); ``--record`` failed ``port_buffers`` on ``trk_ready``, stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `<split_write_mend.rst>`_
+   * - axifix2
+     - sign-off, frozen (d3c830c); own clock check failed, crossing skew 0.315 ns, SRAM clocks 0.763 to 1.024 ns
+     - +0.653
+     - 0.00
+     - +0.030
+     - n/a
+     - 0 (main rules)
+     - 1.335
+     - `<split_write_mend.rst>`_
+   * - axifix2
+     - sign-off, frozen (8bf7755)
+     - +0.653
+     - 0.00
+     - +0.030
+     - n/a
+     - 0 (main rules)
+     - 1.335
+     - `<split_write_mend.rst>`_
+   * - axifix2
+     - sign-off, ECO (8bf7755)
+     - ⟨E_WNS⟩
+     - 0.00
+     - ⟨E_HOLDF⟩
+     - n/a
+     - 0 (main rules)
+     - ⟨E_AREAMM⟩
+     - `<split_write_mend.rst>`_
+   * - axifix2
+     - sign-off, grade 1.2 (27c0f2e)
+     - +0.595
+     - 0.00
+     - +0.036
+     - n/a
+     - 0 (main rules)
+     - 1.414
+     - `<split_write_mend.rst>`_
+   * - axifix2
+     - sign-off, release 1.3 (27c0f2e)
+     - +0.559
+     - 0.00
+     - +0.037
+     - n/a
+     - 0 (main rules)
+     - 1.428
+     - `<split_write_mend.rst>`_
 
 ``power1`` to ``power4`` started from a first placement of release 1.2's grade whose log was
 not kept, so their overflow is not given, and their slacks are the clock stage's own figures on
@@ -454,9 +517,11 @@ with scripts/layout_image.py) and ``gandak_trg_final.png`` the signed-off layout
 (written by the finish stage with flow/gandak_trg/layout_image.py). ``gandak_trg_eco.png`` shows the ECO's
 layout of ``release1``, and ``gandak_trg_mu4.png`` the faster grade's signed-off layout of
 ``release11c`` (written by the finish stage). ``gandak_trg_mu4_power8.png`` shows release 1.2's grade
-from ``power8``; ``release12``'s finish stage wrote the same file. ``signoff.csv`` holds the
-figures of ``release12`` for the three configurations as ``signoff run --record`` wrote them;
-release 1.0's rows are those of ``release1``, unchanged. Its ``gandak_trg_mask`` rows are those of
-``mask3``'s ``--record`` run. ``gandak_trg_mask.png`` and ``gandak_trg_mask_detail.png`` show
-``mask3``'s layout with the cells that the ECO added in red (``make mask-image``). Rows ``mask1`` and
+from ``power8``; ``release12``'s finish stage wrote the same file. ``gandak_trg_mask.png`` and ``gandak_trg_mask_detail.png`` show
+``mask3``'s layout with the cells that the ECO added in red (``make mask-image``). The ``axifix`` rows are
+the rebuild with the mended AXI front end; ``gandak_trg_axifix2.png``, ``gandak_trg_eco_axifix2.png``,
+``gandak_trg_mu4_axifix2.png`` and ``gandak_trg_mask_axifix2.png`` are its four layouts, written by the
+finish stage (``flow/gandak_trg/layout_image.py``), and ``signoff.csv`` holds the rows that its
+``--record`` runs wrote for all four configurations (before it, those of ``release12`` and
+``mask3``). Rows ``mask1`` and
 ``mask4`` give the patch stage's own figures, the others sign-off's.

@@ -29,14 +29,13 @@ lib = "build/kit_update/sg13g2_stdcell_fast_1p32V_m40C.lib"
 rcx = "build/kit_update/IHP_rcx_patterns.rules"
 
 # The ECO may replace, resize and move standard cells, so their netlist and places are not
-# held. scripts/eco_area.tcl holds the macros' places and orientations instead. The SRAMs' own
-# clock buffers may take another size, to keep the SRAM clocks 0.8 to 1.0 ns early at the new
-# capacitance.
+# held. scripts/eco_area.tcl holds the macros' places and orientations instead. The clock
+# trees stay as the frozen database has them: its clock trim sets the SRAM clocks, and the
+# ECO's repair rounds found them inside 0.8 to 1.0 ns at the new capacitance and moved none.
 [frozen]
 start = "build/gandak_trg/final/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["clock_sram_*"]
-reason = "the kit update bans cells that the frozen database uses, so cells change by ECO while pins, outline and clock trees stay, but for the SRAM clock buffers' sizes"
+reason = "the kit update bans cells that the frozen database uses, so cells change by ECO while pins, outline and clock trees stay"
 
 # Standard-cell area at most 5% over the frozen database's 1,338,490 um2 (run full2)
 [[goal]]

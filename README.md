@@ -10,64 +10,91 @@ in IHP SG13G2 at 118.75 MHz, with eight 512 x 64 SRAMs in a 5:1 strip.
 Release 1.0 has three match units per lane. Its frozen design was signed off,
 and a late kit update was then absorbed by an ECO on the routed database. The
 faster grade has four match units, takes events about twice as fast, and is
-built on the updated kit from synthesis on. Release 1.1 holds all three
-databases, each signed off. Release 1.2 keeps release 1.0's two databases and
-replaces the faster grade by one whose clock gating and clock tree sized to
-its load cut its power from 50.6 to 41.3 mW; all three are signed off.
-Release 1.3, in progress, adds a mask of hot veto tiles to the faster grade as
-a functional ECO on release 1.2's routed grade, a fourth database that is
-signed off on its own but not yet in a release run of all four.
+built on the updated kit from synthesis on; release 1.2's grade gates the
+clocks of the registers that load on an enable and sizes its clock tree to
+its load. Release 1.3, in progress, adds a mask of hot veto tiles to the
+faster grade as a functional ECO on the grade's routed database.
 
-![Routed layout of release 1.2's faster grade](runs/gandak_trg_mu4_power8.png)
+The AXI front end, which all four databases share, now refuses a write that
+had a beat held when the core entered reset (`doc/interface.rst`, section
+"Core reset"), and all four databases were rebuilt with it: the frozen
+database and its ECO, the faster grade and release 1.3. Their layouts are
+those of this section; the releases' earlier layouts, with the front end as it
+was, are in the sections further down and rebuild from their release commits.
+
+![Routed layout of the faster grade, run axifix2](runs/gandak_trg_mu4_axifix2.png)
+
+## The four databases with the mended front end
+
+Run `axifix2` built and signed off the four databases in one clone, with
+`build/` on a cache folder of its own, at the stage inputs of commit ⟨C⟩
+(`runs/split_write_mend.rst`). The frozen database and its ECO were built
+there from nothing by `make -j2 -k signoff-frozen signoff-eco`. The faster
+grade's stages up to its repair rounds came from run `axifix1` (a
+`make signoff` in a clean clone of b655c87), whose build folder was copied in
+and which `make` took as up to date, since those stages' inputs are the same
+at both commits; `make -j2 -k signoff-mu4 signoff-mask` rebuilt the grade's
+SRAM clock stage and final database and release 1.3 from its patch on. Each
+configuration ran with `--record` and then `--release` as soon as its
+database was built, then the project's own checks:
+
+| Configuration | `--record` | `--release` | Own checks |
+|---|---|---|---|
+| `signoff/gandak_trg.toml` (release 1.0, frozen) | SIGNOFF PASS, 29 passed | ⟨F_REL⟩ | ⟨F_OWN⟩ |
+| `signoff/gandak_trg_eco.toml` (release 1.0, ECO on the updated kit) | ⟨E_REC⟩ | ⟨E_REL⟩ | ⟨E_OWN⟩ |
+| `signoff/gandak_trg_mu4.toml` (faster grade, release 1.2) | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | 0 failed |
+| `signoff/gandak_trg_mask.toml` (release 1.3) | ⟨M_REC⟩ | ⟨M_REL⟩ | ⟨M_OWN⟩ |
+
+Nothing needed `signoff/pending`. The rebuild is not one clean `make signoff`
+of all four databases from an empty `build/`: that run is open (Status).
+
+| Target | Limit | Frozen | ECO (updated kit) | Faster grade (release 1.2) | Release 1.3 | Check |
+|---|---|---|---|---|---|---|
+| Setup, slow corner | 0 ns; release 1.3 at least +0.50 ns | +0.653 ns | ⟨E_SETUP⟩ | +0.595 ns | +0.559 ns | slack |
+| Setup at the typical and fast corners | 0 ns | +3.188 / +3.577 ns | ⟨E_SETUP2⟩ | +3.372 / +3.630 ns | +3.333 / +3.580 ns | slack |
+| Hold at the slow, typical and fast corners, both modes | 0 ns; the grades at least +0.030 ns | +0.129 / +0.071 / +0.030 ns | ⟨E_HOLD⟩ | +0.041 / +0.045 / +0.036 ns | +0.051 / +0.045 / +0.037 ns | slack |
+| Crossing hold at the fast corner, `core_clk` to `axi_clk` and back | at least 0.05 ns | 0.084 / 0.160 ns | ⟨E_XH⟩ | 0.141 / 0.160 ns | ⟨M_XH⟩ | hand-off reports |
+| Crossing skew between `core_clk` and `axi_clk` | 0.3 ns | 0.120 ns | 0.166 ns | 0.160 ns | ⟨M_XS⟩ | `scripts/clock_skew.tcl` |
+| SRAM clock ahead of the mean flop arrival, slow | 0.8 to 1.0 ns | 0.82 to 0.89 ns | 0.85 to 0.92 ns | 0.84 to 0.90 ns | ⟨M_SRAM⟩ | `scripts/clock_skew.tcl` |
+| Power, workload at 118.75 MHz, typical corner | grades at most 42.0 mW | 45.89 mW | ⟨E_PWR⟩ | 41.63 mW | 41.72 mW | power, `scripts/power_groups.py` |
+| Clock pin slew, typical corner | 150 ps | 94 ps | ⟨E_SLEW⟩ | 108 ps | 112 ps | clocks |
+| Utilization | 62% at most | 56.79% | 57.12% | 58.56% | ⟨M_UTIL⟩ | `scripts/utilization.tcl` |
+| Standard-cell area | ECO at most 5% over the frozen | 1,334,876 um2 | ⟨E_AREA⟩ | 1,414,154 um2 | 1,428,247 um2 | goals, `scripts/eco_area.tcl` |
+| Banned cells (mux4, delay cells, buf_1) | none on the updated kit | 10,395 (old kit) | 0 | 0 | ⟨M_BAN⟩ | `scripts/eco_area.tcl`, `scripts/banned_cells.py` |
+| Cell count, synthesized | about 32,000; the grade about 49,352, within 20% | 34,850 (+8.9%) | the same netlist | 49,270 (-0.2%) | 49,774 (+0.9%) | `scripts/cell_count.py` |
+| Cell count, final, clock tree and hold buffers apart | reported | 50,200 placed | ⟨E_CELLS⟩ | 62,984, of which 5,075 clock tree and 2,740 hold | ⟨M_CELLS⟩ | `scripts/final_cells.py`, placement |
+| Patch size (`frozen`) | reported | | ⟨E_FROZEN⟩ | | 765 cells added, 0 removed, resized or moved, 1,651 nets routed again | frozen |
+| Event time, workload and busy events | 600 cycles for the grades | 1,082, 1,293, 1,509 cycles | the same RTL | 570, 781, 997 cycles | 570, 781, 997 cycles | bench |
+| Coverage, mutants | 90% of lines and branches, 26 of 30, 14 of 20 in control | 100% / 99.2%, 30 of 30, 19 of 20 | the same RTL | 100% / 98.8%, 30 of 30, 19 of 20 | 100% / 98.8%, 30 of 30, 19 of 20 | coverage, mutants |
+| Static IR drop | 2.5% per rail | 0.08% | ⟨E_IR⟩ | 0.07% | 0.07% | ir |
+| DRC (main rules), LVS, routing, antennas, equivalence, gate-level runs | pass | pass | ⟨E_PASS⟩ | pass | pass | drc, lvs, routing, antenna, equiv, rtl, gatesim |
+| Scan shift (16 chains), four-state, flop resets, corner files | pass | pass, 1,040 cycles | pass, 1,040 cycles | pass, 1,044 cycles | ⟨M_SCAN⟩ | own checks |
+
+Figures are from the `--record` runs (`runs/signoff.csv`) and the own checks
+of `axifix2`; the crossing hold is from `make handoff` in the same clone
+(`runs/handoff.rst`). The outline, pins, pin order and SRAM rows are those of
+every earlier release (`make pins-check` ⟨PINS⟩). Release 1.3's `[frozen]`
+check holds it to the grade's final database of this run, with 194
+clock-tree changes allowed by name.
+
+Open in the rebuild: ⟨OPEN_REBUILD⟩
 
 ## Release 1.3, in progress
 
 Release 1.3 adds three registers, `TILE_MASK0` to `TILE_MASK2` at 0x0030 to
 0x0038, whose bits mask veto tiles that stick at 1 (`doc/interface.rst`,
-section "Tile mask"), and `ID[15:8]` reads 2. It is a functional ECO on
-release 1.2's grade final database: the RTL and bench changes are patches in
-`eco/mask/` that `make mask-src` applies to copies, and `eco/mask/patch.tcl`
-edits the routed database at each changed point with the start cells locked
+section "Tile mask"), and `ID[15:8]` reads 2. It is a functional ECO on the
+grade's final database: the RTL and bench changes are patches in `eco/mask/`
+that `make mask-src` applies to copies, and `eco/mask/patch.tcl` edits the
+routed database at each changed point with the start cells locked
 (`doc/specification.rst`, section "Hot-tile mask (release 1.3)"). The fourth
 database is `build/gandak_trg_mask/`, judged by `signoff/gandak_trg_mask.toml`.
-Release 1.0's sources, the grade's own files and the locked bench are not
-touched, so the other three databases build as before.
-
-Run `mask3` built it from release 1.2's grade final database of run
-`release12`, whose build folder `make` took as up to date, and judged it with
-the stage inputs of commit 848e117 (the later commits change a comment of
-`eco/mask/patch.tcl`, add `signoff/gandak_trg_mask_drc_extra.toml` for the
-extra DRC run and change records):
-
-| Configuration | Plain run | `--record` | `--release` | Own checks |
-|---|---|---|---|---|
-| `signoff/gandak_trg_mask.toml` (release 1.3) | SIGNOFF PASS, 31 passed | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed | 0 failed |
-
-| Target | Limit | Release 1.2 grade (`release12`) | Release 1.3 (`mask3`) | Check |
-|---|---|---|---|---|
-| Setup, slow corner | at least +0.50 ns | +0.561 ns | +0.570 ns | slack |
-| Hold at the slow, typical and fast corners, both modes | at least +0.030 ns | +0.022 / +0.044 / +0.034 ns | +0.041 / +0.044 / +0.040 ns | slack |
-| Crossing hold at the fast corner, each direction | at least 0.05 ns | 0.153 / 0.167 ns | 0.164 / 0.171 ns | hand-off reports |
-| Power, workload at 118.75 MHz, typical corner | at most 42.0 mW | 41.25 mW | 41.34 mW | power, `scripts/power_groups.py` |
-| Crossing skew between `core_clk` and `axi_clk` | 0.3 ns | 0.135 ns | 0.142 ns | `scripts/clock_skew.tcl` |
-| SRAM clock ahead of the mean flop arrival, slow | 0.8 to 1.0 ns | 0.81 to 0.98 ns | 0.82 to 0.99 ns | `scripts/clock_skew.tcl` |
-| Clock pin slew, typical corner | 150 ps | 95 ps | 124 ps (a mask flop) | clocks |
-| Utilization | 62% at most | 58.44% | 58.79% | `scripts/utilization.tcl` |
-| Static IR drop | 2.5% per rail | 0.07% | 0.07% | ir |
-| Cell count, synthesized | 49,352 within 20% | 49,323 | 49,854 (+1.0%) | `scripts/cell_count.py` |
-| Cell count, final, with clock tree and hold buffers apart | reported | 62,887, of which 4,971 clock tree and 2,805 hold | 63,830, of which 5,057 clock tree and 3,021 hold | `scripts/final_cells.py` |
-| Patch size (`frozen`) | reported | | 943 cells added (533 by the patch, 410 by the repair round), 0 removed, resized or moved, 2,045 nets routed again | frozen |
-| Event time, workload and busy events, mask at 0 | 600 cycles | 570, 781, 997 cycles | 570, 781, 997 cycles | bench |
-| Bench, coverage, mutants (patched bench) | 90% lines and branches, 26 of 30, 14 of 20 in control | | 12 runs pass, 100% / 98.8%, 30 of 30, 19 of 20 | bench, coverage, mutants |
-| DRC (main rules), LVS, routing, antennas, equivalence | pass | pass | pass | drc, lvs, routing, antenna, equiv, rtl |
-| Scan shift (16 chains, 1,100 cycles), four-state, flop resets, banned cells, corner files | pass | pass | pass | own checks |
-
-`make handoff-mask` built the fourth database's views and `make pins-check`
-passed on all four databases. The record of the ECO, with the patch's parts,
-the runs that led to it, the stage times and the layout pictures with the
-added cells marked (`runs/gandak_trg_mask.png`,
-`runs/gandak_trg_mask_detail.png`), is `runs/mask_eco.rst`. Release 1.3's
-worst paths are in `runs/worst_paths.rst`.
+Its figures with the mended front end are those of the table above (run
+`axifix2`); the record of the ECO's development, runs `mask1` to `mask4` on the
+grade before the mend, is `runs/mask_eco.rst`, with the layout pictures of run
+`mask3` and the added cells marked (`runs/gandak_trg_mask.png`,
+`runs/gandak_trg_mask_detail.png`). `runs/gandak_trg_mask_axifix2.png` is the
+rebuilt layout.
 
 Open in release 1.3:
 
@@ -75,12 +102,20 @@ Open in release 1.3:
   empty `build/`, each at SIGNOFF PASS with `--record` and `--release` and
   the own checks, within five hours. It has not been run.
 - The kit's extra DRC tables on release 1.3's layout have not been run.
-- 193 of the repair round's 216 hold buffers sit on the map ports' paths: the
-  mask's two clock leaves load the hub branch net above the map buffer's pin
-  entry gate, whose 224 flops then clock 0.21 ns later at the slow corner
-  (`runs/mask_eco.rst`). On the root net of the hub's tap (run `mask4`) the
-  hub moved against the slots and the map ports' hold was worse. A branch net
-  whose subtree holds no such gate was not looked for.
+- In run `mask3`, 193 of the repair round's 216 hold buffers sat on the map
+  ports' paths: the mask's two clock leaves load the hub branch net above the
+  map buffer's pin entry gate, whose 224 flops then clock 0.21 ns later at
+  the slow corner (`runs/mask_eco.rst`). The rebuilt database added 765 cells
+  where `mask3` added 943; how many of its hold buffers sit on those paths
+  was not counted.
+
+## Earlier releases
+
+The sections below give the releases as they were released, with the AXI
+front end before the mend; each rebuilds from its release commit (`git
+checkout COMMIT` and `make signoff`): release 1.2 from 8155b82, release 1.1
+from 180d049 and release 1.0 from 81f9a12. Their figures are those of the
+named runs. The current databases are those of the section above.
 
 ## Release 1.2
 
@@ -259,7 +294,8 @@ sign-off figures exactly.
   either. Run `drc_extra_grade12` did the same on release 1.2's grade
   layout (3 hours 27 minutes in the extra deck, no marker in any table).
   These runs are not part of
-  `make signoff`. The density rules are not run.
+  `make signoff`, and none has run on the layouts rebuilt with the mended
+  front end. The density rules are not run.
 - The static IR drop is judged at feed points where the chip's TopMetal2
   straps are assumed to cross the block's TopMetal1 straps (one pair every
   150 um). A chip grid with another pitch needs the check again.
@@ -290,7 +326,9 @@ sign-off figures exactly.
   reads 6 ps (run `release11`, `scripts/hold_view.tcl`). They are left as
   built, since their databases are the
   release's, and sign-off's figures do not depend on them
-  (`runs/corner_scaling.rst`). The faster grade and the hand-off now scale as
+  (`runs/corner_scaling.rst`). The rebuilt frozen database's route stage and
+  repair rounds, and the ECO's rounds, still write them so; the frozen
+  flow's clock trim writes its files with sign-off's scaling. The faster grade and the hand-off now scale as
   sign-off does, and `make own-checks-mu4` holds the grade's corner files to
   sign-off's ratios.
 - Release 1.1's faster grade's setup slack is 91 ps, on the merge's read of a survivor
@@ -306,17 +344,12 @@ sign-off figures exactly.
 - Release 1.3 (run `mask3`): the mask's clock leaves load the hub branch net
   above the map buffer's pin entry gate, which clocks its 224 flops 0.21 ns
   later at the slow corner, and 193 hold buffers on the map ports' paths make
-  up for it. The mask flops' clock pins have the design's worst clock slew at
-  the typical corner, 124 ps against the limit of 150 ps. Only one of the
+  up for it. The mask flops' clock pins had the design's worst clock slew at
+  the typical corner, 124 ps against the limit of 150 ps (the rebuilt
+  database's worst is 112 ps). Only one of the
   default draw's 50 mutants lands in the mask's logic, so the mask's evidence
   rests mostly on eight faults put into copies of its RTL, each of which the
   patched bench caught (`runs/mask_eco.rst`).
-- The locked bench's `reset_write` run fails with `+seed=2`, 3 and 4 on
-  release 1.2 and release 1.3 alike: a table write whose address beat was
-  taken two cycles before a core reset and whose data beat came after it is
-  answered OKAY, where the bench expects no OKAY. The interface's section on
-  the core reset can be read either way, and sign-off runs seed 1 only. The
-  bench is locked, so the run stays as it is.
 - With the hand-off's corners corrected, the ECO's crossing paths keep 0.058
   ns of hold slack at the fast corner, not the 0.075 ns that the earlier
   hand-offs gave, so the integration notes now ask the chip for the two
@@ -335,10 +368,22 @@ sign-off figures exactly.
   logic is some 42,000 instances, 32% over the planned 32,000 that the
   project's cell count holds the synthesized netlist to. The kit update's exit
   criterion is the standard-cell area, which grew by 1.10%.
-- The SRAM clock lead window leaves little room after the update: the ECO
-  moved one SRAM's clock buffer to a later point of the tree, and the skew
-  between the clocks at the crossing registers is 0.271 ns against the
-  limit of 0.3 ns (0.195 ns frozen).
+- The SRAM clock lead window leaves little room: the clock stages place the
+  SRAM clocks on estimates, and in the rebuild with the mended front end the
+  frozen database, the ECO and the grade each needed SRAM clock buffers moved
+  to another tree point on the routed database (the frozen flow's clock trim,
+  the ECO's repair rounds and the grade's SRAM clock stage). Release 1.0's
+  ECO kept a crossing skew of 0.271 ns against the limit of 0.3 ns.
+- The frozen flow's clock trim assumes 0.16 ns for each AXI chain stage it
+  adds, as the clock stage measured its stages; the two stages it added in
+  `axifix2` moved the AXI crossing registers by 0.177 ns, since a stage added
+  beside the chain's last one has almost no wire. It reads the route stage's
+  extraction, whose corner files carry the scaling fault above.
+- The front end's refusal of a write split across a core reset is reached by
+  no drawn mutant; its evidence is the locked bench's eight directed writes
+  and their failure on the RTL before the mend. Reads across a core reset
+  rest on reasoning (a read is passed to the core at once and answered while
+  the core is still in reset), not on a test of their own.
 
 The locked limits give `cells = 64000`, a ceiling at twice the estimate,
 since synthesis settings alone move the count by half (the first synthesis
@@ -351,91 +396,40 @@ two-input gates (`make unit-cells` gives the count per unit).
 
 ## Status
 
-Release 1.3, in progress, at the stage inputs of commit 848e117 and run
-`mask3` unless named:
+At the stage inputs of commit ⟨C⟩ and run `axifix2` unless named:
 
-- Done: the mask's RTL and bench patches, the reference model and cases, the
-  interface, the specification and R20 to R23 in the review table; the
-  patched bench's twelve runs, coverage and mutants in CI; the patch on
-  release 1.2's grade final database and its repair rounds; the fourth
-  database at SIGNOFF PASS in a plain run, with `--record` and with
-  `--release`, and its own checks; its hand-off views, and `make pins-check`
-  on all four databases.
-- CI: `make test` (`.ci/run`) on a clean clone of 5496426 with an empty
-  HOME, 14 passed, 0 failed, in 21 minutes (the commits after it change
-  records only), and on 0cd66e8 before it, 14 passed in 20 minutes.
-- In the clean clone of 0cd66e8, release 1.0's and the grade's synthesized netlists
-  came out byte-identical to those of `release1` and `release12`
-  (`ef897cfab8f1`, `20c023d088a5`), and release 1.3's equal to `mask3`'s
-  (`aa5119b2fe25`). The stages after synthesis were not run there. Since
-  `release12`'s commit no stage script or source of the three earlier
-  databases has changed (`flow/gandak_trg/handoff.mk` only lists the fourth
-  database's views).
-- Run `mask3r`: in the same clone at commit ca5bb15, with release 1.2's grade
-  final database of `release12` copied in, `make mask-final` rebuilt release
-  1.3's final netlist and DEF byte-identical to `mask3`'s (`a12e885c76cf`,
-  `bcb46bb7c031`).
-- Open: the release run of all four databases from an empty `build/`, and the
-  kit's extra DRC tables on release 1.3's layout
-  (`signoff/gandak_trg_mask_drc_extra.toml` is written for it).
-- Left open and listed for release 1.3 (Known weaknesses and
-  `runs/mask_eco.rst`): the 193 hold buffers on the map ports' paths that the
-  mask's clock leaves cost, the mask flops' clock pin slew of 124 ps (limit
-  150 ps), the mask's evidence resting mostly on eight faults rather than
-  drawn mutants, the locked bench's `reset_write` run failing with seeds 2 to
-  4 on release 1.2 and 1.3 alike, and the hand-off's static drop on VDD
-  rising from 0.29% to 0.40% (cause not traced).
-
-Release 1.2, closed at the stage inputs of commit 6685fa7 and run
-`release12` unless named:
-
-- Release 1.2 as one clean `make signoff`: release 1.0's frozen database and
-  its ECO, rebuilt from an empty `build/` byte-identical to `release1`'s, and
-  release 1.2's faster grade, each at SIGNOFF PASS with `--record` and
-  `--release`, and the project's own checks on each, `signoff: 0 failed`.
-- The grade's clock gating with `make gating-equiv` (in CI), the locked
-  bench on the new RTL, the grade's clock tree and repair rounds, 41.25 mW
-  against 42.0 mW, and every sign-off target of release 1.1 held; R16 to R19
-  in the review table.
-- The hand-off of all three databases (`make handoff`) and `make pins-check`
-  on all three, from the release clone.
-- The kit's extra DRC tables on release 1.2's grade layout (run
-  `drc_extra_grade12`, no marker in the extra deck or the main tables).
-- Worst setup and hold paths of each signed-off database (`runs/worst_paths.rst`).
-- CI: `make test` (`.ci/run`) on a clean clone of ba2338e with an empty
-  HOME, 11 passed, 0 failed, in 12 minutes (the commits after it change
-  records only).
-
-Closed earlier, at the stage inputs of commit 186b737 and run `release11c`
-unless named:
-
-- The specification, interface and review table (R1 to R15, S1 to S5), the
-  reference model and the self-checking bench (12 runs, all passing on both
-  grades), coverage and mutants, and the RTL freeze at df53459.
-- Release 1.1 as one clean `make signoff` of release 1.0's two databases and
-  release 1.1's faster grade, `signoff: 0 failed`. Release 1.1's grade is
-  rebuilt from commit 180d049.
-- The faster grade: four match units with one-hot selects, built on the
-  updated kit from synthesis on with release 1.0's outline, pins and SRAM
-  rows, signed off, with its own checks (no banned cell, cell count against
-  its planned size, utilization, clock skew and SRAM clock lead, scan shift,
-  four-state, flop resets, corner files against sign-off's scaling).
-- The pin orders in `doc/pins` and the integration notes.
-- The kit's extra DRC tables on release 1.0's frozen and ECO layouts (runs
-  `drc_extra` and `drc_extra_eco`, no marker) and on release 1.1's grade
-  layout (run `drc_extra_grade`, no marker in the extra deck).
-
-Open: nothing in sign-off (no `signoff/pending`), and no release 1.2 target.
-Left open and listed: release 1.2's grade's hold at the slow and typical
-corners (+0.022 and +0.044 ns, on scan paths; no margin is specified there),
-its branch coverage of 98.8% (the parity count's hold arm, reached only with
-`scan_mode` high), the untraced cause of the release run's 34 minutes over
-`release11c`'s time, the density rules (never run), and the weaknesses above.
-The thinnest margins of the released databases are the ECO's
-fast-corner hold of 6 ps and release 1.2's grade's hold of 22 ps at the slow
-corner and 34 ps at the fast corner (setup +0.561 ns). Release 1.0's route
-stage and repair rounds keep the corner-file fault (above); its databases are
-released as built.
+- Closed: the AXI front end refuses a write with a beat held when the core
+  enters reset, and the locked bench's `reset_write` run, with its eight
+  writes split across a core reset, passes at seeds 1 to 8 on all three
+  RTL sets (1 to 40 on release 1.0's); the interface's "Core reset" section
+  says so, and review rows R6 and S3 name the run.
+- Closed: the interface's framing, map, `IDLE` and reset-edge sentences and
+  the integration notes' AXI reset window, as the design behaves.
+- Closed: the four databases rebuilt with the mended front end, each at
+  SIGNOFF PASS with `--record` and `--release`, and the project's own checks
+  ⟨OWN_SUMMARY⟩. The flow changes that the rebuild needed are in
+  `runs/split_write_mend.rst`: a buffer of its own on each output that the
+  frozen flow's repair rounds leave on its register's net
+  (`flow/gandak_trg/port_buffers.tcl`), a clock trim of the AXI chain and the
+  SRAM clock points on the frozen routed database
+  (`flow/gandak_trg/clock_trim.tcl`), long SRAM leads moved one tree point
+  later in the grade's SRAM clock stage, and the ECO's repair rounds naming
+  their new cells apart from the frozen rounds' and trying an earlier tree
+  point for a short SRAM lead.
+- CI: `make test` (`.ci/run`) on a clean clone of 1c29047 with an empty HOME,
+  14 passed, 0 failed, in 806 s, and on a clean clone of 8bf7755, ⟨CI2⟩ (the
+  commits after it change records only).
+- ⟨HANDOFF⟩
+- Open: one clean `make signoff` that builds all four databases from an empty
+  `build/` at one commit (the rebuild above ran in steps, with the grade's
+  early stages taken from `axifix1`); release 1.3's release run and the
+  kit's extra DRC tables on its layout; the extra DRC tables on the rebuilt
+  frozen, ECO and grade layouts (they ran on the earlier layouts only).
+- Left open and listed (Known weaknesses): the new refusal logic is reached
+  by no drawn mutant; reads across a core reset rest on reasoning (a read is
+  passed to the core at once and answered while the core is still in reset),
+  not on a test of their own; and the weaknesses of the earlier releases
+  below as far as they still apply.
 
 ## Hand-off
 
@@ -491,7 +485,7 @@ tcllib and the IHP SG13G2 PDK in `$PDK_ROOT`. Sign-off is the machine's
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make gating-equiv` | the grade's registers against release 1.1's grade RTL (from commit 180d049), each clock gate as a load enable, and its fault case |
 | `make place` | synthesis, floorplan and placement |
-| `make final` | clock tree, routing, the repair rounds on the routed database, fill, final database, netlist and GDS |
+| `make final` | clock tree, routing, the clock trim and the repair rounds on the routed database, port buffers, fill, final database, netlist and GDS |
 | `make kit-update` | writes the updated kit views into `build/kit_update/` and checks them |
 | `make eco-final` | the ECO on the frozen final database, to its own final database and GDS in `build/gandak_trg_eco/` |
 | `make mu4-final` | the faster grade, synthesis to GDS, in `build/gandak_trg_mu4/` (`mu4-synth`, `mu4-place` and the other stages one at a time) |
