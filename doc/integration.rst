@@ -70,17 +70,14 @@ block's own trees are balanced against each other at the registers that cross
 
 An offset between the two pins comes straight off the hold slack of the
 crossing paths, in one direction or the other. At the fast corner the frozen
-database keeps 0.110 ns of hold slack from ``core_clk`` to ``axi_clk`` and
-0.095 ns the other way, on top of the 50 ps hold uncertainty in the
+database keeps 0.084 ns of hold slack from ``core_clk`` to ``axi_clk`` and
+0.160 ns the other way, on top of the 50 ps hold uncertainty in the
 constraints, and over 2.5 ns of setup slack at the slow corner. The ECO
-database keeps 0.124 and 0.058 ns, since the kit update's capacitance slowed
-the two trees apart, and the faster grade 0.153 and 0.167 ns in release 1.2
-and 0.164 and 0.171 ns in release 1.3 (release 1.1's grade: 0.109 and
-0.079 ns). The chip must
-therefore deliver the rising edges of ``core_clk`` and ``axi_clk`` at the pins
-within 0.05 ns of each other. The hand-offs of release 1.0 and the first run
-of release 1.1 asked for 0.07 ns: their fast-corner parasitics were scaled
-wrongly and read the ECO's figure as 0.075 ns. The
+database keeps 0.099 and 0.087 ns, the faster grade 0.141 and 0.160 ns, and
+release 1.3 0.151 and 0.161 ns. The chip must therefore deliver the rising
+edges of ``core_clk`` and ``axi_clk`` at the pins within 0.05 ns of each
+other. The hand-offs of release 1.0 and the first run of release 1.1 asked
+for 0.07 ns: their fast-corner parasitics were scaled wrongly. The
 ``crossing`` reports of the hand-off give the figure for each database.
 
 Resets
@@ -264,40 +261,35 @@ points above. Its activity is stated in the report. Every data input toggles
 0.1 times per ``core_clk`` cycle and OpenSTA carries that through the logic,
 which gives about twice the power of the testbench's workload.
 
-The three databases give these figures in the release run ``release12``
-(slack in ns, frozen, ECO and release 1.2's faster grade):
+The four databases give these figures in run ``axifix2`` (slack in ns, frozen, ECO, faster
+grade and release 1.3):
 
-======  ======  ========================  =====================  =====================
-Mode    Corner  Setup                     Hold                   Crossing hold
-======  ======  ========================  =====================  =====================
-func    slow    0.600 / 0.922 / 0.561     0.119 / 0.081 / 0.022  0.230 / 0.127 / 0.507
-func    typ     3.171 / 3.437 / 3.420     0.076 / 0.043 / 0.044  0.146 / 0.082 / 0.293
-func    fast    3.566 / 3.627 / 3.645     0.024 / 0.006 / 0.034  0.095 / 0.058 / 0.153
-shift   slow    12.926 / 12.513 / 11.583  0.119 / 0.082 / 0.022  0.230 / 0.127 / 0.507
-shift   typ     15.642 / 15.400 / 14.778  0.076 / 0.043 / 0.044  0.146 / 0.082 / 0.293
-shift   fast    17.136 / 16.999 / 16.521  0.024 / 0.006 / 0.034  0.095 / 0.058 / 0.153
-======  ======  ========================  =====================  =====================
-
-Release 1.1's grade read 0.091 / 3.322 / 3.547 ns of setup, 0.123 / 0.071 /
-0.030 ns of hold and 0.287 / 0.162 / 0.079 ns of crossing hold in
-``release11c``.
+======  ======  =================================  =============================  =============================
+Mode    Corner  Setup                              Hold                           Crossing hold
+======  ======  =================================  =============================  =============================
+func    slow    0.653 / 0.839 / 0.595 / 0.559      0.129 / 0.057 / 0.041 / 0.051  0.379 / 0.225 / 0.442 / 0.466
+func    typ     3.188 / 3.418 / 3.372 / 3.333      0.071 / 0.036 / 0.045 / 0.045  0.201 / 0.138 / 0.256 / 0.271
+func    fast    3.577 / 3.631 / 3.630 / 3.580      0.030 / 0.014 / 0.036 / 0.037  0.084 / 0.087 / 0.141 / 0.151
+shift   slow    13.144 / 12.895 / 11.498 / 11.485  0.129 / 0.057 / 0.041 / 0.050  0.379 / 0.225 / 0.442 / 0.466
+shift   typ     15.759 / 15.612 / 14.709 / 14.700  0.071 / 0.036 / 0.045 / 0.045  0.201 / 0.138 / 0.256 / 0.271
+shift   fast    17.205 / 17.118 / 16.489 / 16.485  0.030 / 0.014 / 0.036 / 0.037  0.084 / 0.087 / 0.141 / 0.151
+======  ======  =================================  =============================  =============================
 
 The setup and hold columns equal sign-off's slacks of the same databases to
 the ps. The first
 hand-off of release 1.1 scaled resistance and capacitance together and
 stepped from one corner's factor to the next, and read its typical and fast
 corners up to 47 ps off (the grade's typical hold, 0.024 for 0.071
-ns). At 106 to 111 mW the worst static drop is 0.46% on
-VDD and 0.18% on VSS for the frozen database, 0.47% and 0.24% for the ECO,
-and 0.29% and 0.21% for release 1.2's faster grade (release 1.1's: 0.28% and
-0.22% at 120 mW), against 2.5%.
+ns). At 105 to 130 mW the worst static drop is 0.20% on VDD and 0.26% on VSS
+for the frozen database, 0.22% and 0.19% for the ECO, 0.23% and 0.24% for
+the faster grade and 0.23% and 0.24% for release 1.3, against 2.5%.
 
 Kit update at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The ECO keeps every pin with its layer and position, so the pin order files
 and the abstract's pins hold for both databases. What changes is behind the
-pins. In the frozen database 327 input ports fed a hold delay cell first,
+pins. In the frozen database 264 input ports fed a hold delay cell first,
 which the update bans. Each became a ``sg13g2_buf_2`` in place, so the
 port still meets a buffer, and the repair round buffered again the paths that
 then missed hold. An input that had a delay cell now loads its driver with

@@ -343,7 +343,11 @@ handshake alone (``ack`` falls when ``req`` falls), and the engine can raise
 ``ack`` only while out of reset. The front end sees a flag that the core is out
 of reset. When that flag is low and ``ack`` is not up, the access cannot be
 done any more and the front end answers SLVERR. The flag falls one cycle after
-the core's internal reset rises, and by then ``ack`` can no longer change.
+the core's internal reset rises, and by then ``ack`` can no longer change. A
+write with a beat held, or taken, at an ``axi_clk`` edge at which the
+synchronized core reset is high or the flag is low, and not yet passed to the
+core, is marked lost: once its last beat is in it is answered SLVERR and never
+passed on, so its other beat, taken after the reset, cannot complete it.
 
 Micro-architecture interfaces
 -----------------------------

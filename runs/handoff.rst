@@ -1,6 +1,55 @@
 Hand-off of releases 1.0 to 1.3
 ===============================
 
+Run ``axifix2``
+---------------
+
+With the mended AXI front end, ``make handoff-mu4`` and ``make handoff-frozen``
+(``HANDOFF_JOBS=1``) ran in the clone of ``axifix2`` once their databases were signed off, then
+``make handoff-eco``, ``make handoff-mask`` and ``make pins-check`` (``split_write_mend.rst``):
+
+.. code-block:: text
+
+   PASS pins-check: north south west of the databases frozen eco mu4 mask match doc/pins
+
+``reports/timing.txt`` of each database (worst slack in ns; the functional mode shown, the shift
+mode's hold is the same to the ps):
+
+.. code-block:: text
+
+   database  corner    setup     hold  crossing_hold
+   frozen    slow      0.653    0.129    0.379
+   frozen    typ       3.188    0.071    0.201
+   frozen    fast      3.577    0.030    0.084
+   eco       slow      0.839    0.057    0.225
+   eco       typ       3.418    0.036    0.138
+   eco       fast      3.631    0.014    0.087
+   mu4       slow      0.595    0.041    0.442
+   mu4       typ       3.372    0.045    0.256
+   mu4       fast      3.630    0.036    0.141
+   mask      slow      0.559    0.051    0.466
+   mask      typ       3.333    0.045    0.271
+   mask      fast      3.580    0.037    0.151
+
+The crossing paths at the fast corner, from each ``reports/crossing_func_fast.txt``:
+
+.. code-block:: text
+
+   frozen  core_clk to axi_clk  hold  slack   0.084 ns  ack_data[20]_reg/Q to s_axi_rdata[20]_reg/D
+   frozen  axi_clk  to core_clk hold  slack   0.160 ns  u_axi_frontend.write_data[2]_reg/Q to engine_cmd_data[34]_reg/D
+   eco     core_clk to axi_clk  hold  slack   0.099 ns  ack_data[19]_reg/Q to s_axi_rdata[19]_reg/D
+   eco     axi_clk  to core_clk hold  slack   0.087 ns  u_axi_frontend.write_data[20]_reg/Q to engine_cmd_data[52]_reg/D
+   mu4     core_clk to axi_clk  hold  slack   0.141 ns  ack_data[9]_reg/Q to s_axi_rdata[9]_reg/D
+   mu4     axi_clk  to core_clk hold  slack   0.160 ns  u_axi_frontend.write_data[4]_reg/Q to engine_cmd_data[36]_reg/D
+   mask    core_clk to axi_clk  hold  slack   0.151 ns  ack_data[18]_reg/Q to s_axi_rdata[18]_reg/D
+   mask    axi_clk  to core_clk hold  slack   0.161 ns  u_axi_frontend.write_data[4]_reg/Q to engine_cmd_data[36]_reg/D
+
+Static IR drop at the typical corner on the hand-off's vector-free activity, worst drop on VDD
+and VSS: frozen 2.38 and 3.13 mV (0.20% and 0.26%, 129 mW), ECO 2.66 and 2.26 mV (0.22% and
+0.19%, 130 mW), grade 2.81 and 2.88 mV (0.23% and 0.24%, 105 mW), release 1.3 2.81 and 2.90 mV
+(0.23% and 0.24%, 107 mW), against 2.5%. The sections below are the hand-offs of the databases
+before the mend.
+
 Run ``mask3``
 -------------
 
