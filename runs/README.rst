@@ -481,12 +481,12 @@ fix of every run that changed something.
      - `<split_write_mend.rst>`_
    * - axifix2
      - sign-off, ECO (8bf7755)
-     - ⟨E_WNS⟩
+     - +0.839
      - 0.00
-     - ⟨E_HOLDF⟩
+     - +0.014
      - n/a
      - 0 (main rules)
-     - ⟨E_AREAMM⟩
+     - 1.350
      - `<split_write_mend.rst>`_
    * - axifix2
      - sign-off, grade 1.2 (27c0f2e)

@@ -26,58 +26,65 @@ was, are in the sections further down and rebuild from their release commits.
 
 ## The four databases with the mended front end
 
-Run `axifix2` built and signed off the four databases in one clone, with
-`build/` on a cache folder of its own, at the stage inputs of commit ⟨C⟩
-(`runs/split_write_mend.rst`). The frozen database and its ECO were built
-there from nothing by `make -j2 -k signoff-frozen signoff-eco`. The faster
-grade's stages up to its repair rounds came from run `axifix1` (a
-`make signoff` in a clean clone of b655c87), whose build folder was copied in
-and which `make` took as up to date, since those stages' inputs are the same
-at both commits; `make -j2 -k signoff-mu4 signoff-mask` rebuilt the grade's
-SRAM clock stage and final database and release 1.3 from its patch on. Each
-configuration ran with `--record` and then `--release` as soon as its
-database was built, then the project's own checks:
+Run `axifix2` built and signed off the four databases in one clone of
+d3c830c with `build/` on a cache folder of its own, into which the later
+commits were pulled as the rebuild found faults in the flow; the databases
+are those of the stage inputs of 8bf7755 and the sign-off configurations
+those of 0d9db15 (`runs/split_write_mend.rst`). `make` built the frozen
+database from nothing, and again from its clock trim on at 8bf7755, and the
+ECO from that final database. The faster grade's stages up to its repair
+rounds came from run `axifix1` (a `make signoff` in a clean clone of
+b655c87), whose build folder was copied in and which `make` took as up to
+date, since those stages' inputs are the same at both commits; `make`
+rebuilt the grade's SRAM clock stage and final database and release 1.3 from
+its patch on. Each configuration ran with `--record` and then `--release` and
+the own checks, from `make`, but for the ECO: its `--record` run failed the
+`frozen` check on an exception that matched no change, and after the
+configuration was corrected (0d9db15) its `--record` and `--release` runs
+were started by hand side by side; `make own-checks-eco` had run on the
+same database before.
 
 | Configuration | `--record` | `--release` | Own checks |
 |---|---|---|---|
-| `signoff/gandak_trg.toml` (release 1.0, frozen) | SIGNOFF PASS, 29 passed | ⟨F_REL⟩ | ⟨F_OWN⟩ |
-| `signoff/gandak_trg_eco.toml` (release 1.0, ECO on the updated kit) | ⟨E_REC⟩ | ⟨E_REL⟩ | ⟨E_OWN⟩ |
+| `signoff/gandak_trg.toml` (release 1.0, frozen) | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | 0 failed |
+| `signoff/gandak_trg_eco.toml` (release 1.0, ECO on the updated kit) | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed | 0 failed |
 | `signoff/gandak_trg_mu4.toml` (faster grade, release 1.2) | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | 0 failed |
-| `signoff/gandak_trg_mask.toml` (release 1.3) | ⟨M_REC⟩ | ⟨M_REL⟩ | ⟨M_OWN⟩ |
+| `signoff/gandak_trg_mask.toml` (release 1.3) | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed | 0 failed |
 
 Nothing needed `signoff/pending`. The rebuild is not one clean `make signoff`
 of all four databases from an empty `build/`: that run is open (Status).
 
 | Target | Limit | Frozen | ECO (updated kit) | Faster grade (release 1.2) | Release 1.3 | Check |
 |---|---|---|---|---|---|---|
-| Setup, slow corner | 0 ns; release 1.3 at least +0.50 ns | +0.653 ns | ⟨E_SETUP⟩ | +0.595 ns | +0.559 ns | slack |
-| Setup at the typical and fast corners | 0 ns | +3.188 / +3.577 ns | ⟨E_SETUP2⟩ | +3.372 / +3.630 ns | +3.333 / +3.580 ns | slack |
-| Hold at the slow, typical and fast corners, both modes | 0 ns; the grades at least +0.030 ns | +0.129 / +0.071 / +0.030 ns | ⟨E_HOLD⟩ | +0.041 / +0.045 / +0.036 ns | +0.051 / +0.045 / +0.037 ns | slack |
-| Crossing hold at the fast corner, `core_clk` to `axi_clk` and back | at least 0.05 ns | 0.084 / 0.160 ns | ⟨E_XH⟩ | 0.141 / 0.160 ns | ⟨M_XH⟩ | hand-off reports |
-| Crossing skew between `core_clk` and `axi_clk` | 0.3 ns | 0.120 ns | 0.166 ns | 0.160 ns | ⟨M_XS⟩ | `scripts/clock_skew.tcl` |
-| SRAM clock ahead of the mean flop arrival, slow | 0.8 to 1.0 ns | 0.82 to 0.89 ns | 0.85 to 0.92 ns | 0.84 to 0.90 ns | ⟨M_SRAM⟩ | `scripts/clock_skew.tcl` |
-| Power, workload at 118.75 MHz, typical corner | grades at most 42.0 mW | 45.89 mW | ⟨E_PWR⟩ | 41.63 mW | 41.72 mW | power, `scripts/power_groups.py` |
-| Clock pin slew, typical corner | 150 ps | 94 ps | ⟨E_SLEW⟩ | 108 ps | 112 ps | clocks |
-| Utilization | 62% at most | 56.79% | 57.12% | 58.56% | ⟨M_UTIL⟩ | `scripts/utilization.tcl` |
-| Standard-cell area | ECO at most 5% over the frozen | 1,334,876 um2 | ⟨E_AREA⟩ | 1,414,154 um2 | 1,428,247 um2 | goals, `scripts/eco_area.tcl` |
-| Banned cells (mux4, delay cells, buf_1) | none on the updated kit | 10,395 (old kit) | 0 | 0 | ⟨M_BAN⟩ | `scripts/eco_area.tcl`, `scripts/banned_cells.py` |
+| Setup, slow corner | 0 ns; release 1.3 at least +0.50 ns | +0.653 ns | +0.839 ns | +0.595 ns | +0.559 ns | slack |
+| Setup at the typical and fast corners | 0 ns | +3.188 / +3.577 ns | +3.418 / +3.631 ns | +3.372 / +3.630 ns | +3.333 / +3.580 ns | slack |
+| Hold at the slow, typical and fast corners, both modes | 0 ns; the grades at least +0.030 ns | +0.129 / +0.071 / +0.030 ns | +0.057 / +0.036 / +0.014 ns | +0.041 / +0.045 / +0.036 ns | +0.051 / +0.045 / +0.037 ns | slack |
+| Crossing hold at the fast corner, `core_clk` to `axi_clk` and back | at least 0.05 ns | 0.084 / 0.160 ns | 0.099 / 0.087 ns | 0.141 / 0.160 ns | 0.151 / 0.161 ns | hand-off reports |
+| Crossing skew between `core_clk` and `axi_clk` | 0.3 ns | 0.120 ns | 0.166 ns | 0.160 ns | 0.156 ns | `scripts/clock_skew.tcl` |
+| SRAM clock ahead of the mean flop arrival, slow | 0.8 to 1.0 ns | 0.82 to 0.89 ns | 0.85 to 0.92 ns | 0.84 to 0.90 ns | 0.85 to 0.91 ns | `scripts/clock_skew.tcl` |
+| Power, workload at 118.75 MHz, typical corner | grades at most 42.0 mW | 45.89 mW | 45.86 mW | 41.63 mW | 41.72 mW | power, `scripts/power_groups.py` |
+| Clock pin slew, typical corner | 150 ps | 94 ps | 106 ps | 108 ps | 112 ps | clocks |
+| Utilization | 62% at most | 56.79% | 57.12% | 58.56% | 58.88% | `scripts/utilization.tcl` |
+| Standard-cell area | ECO at most 5% over the frozen | 1,334,876 um2 | 1,349,939 um2 (+1.13%) | 1,414,154 um2 | 1,428,247 um2 | goals, `scripts/eco_area.tcl` |
+| Banned cells (mux4, delay cells, buf_1) | none on the updated kit | 10,395 (old kit) | 0 | 0 | 0 | `scripts/eco_area.tcl`, `scripts/banned_cells.py` |
 | Cell count, synthesized | about 32,000; the grade about 49,352, within 20% | 34,850 (+8.9%) | the same netlist | 49,270 (-0.2%) | 49,774 (+0.9%) | `scripts/cell_count.py` |
-| Cell count, final, clock tree and hold buffers apart | reported | 50,200 placed | ⟨E_CELLS⟩ | 62,984, of which 5,075 clock tree and 2,740 hold | ⟨M_CELLS⟩ | `scripts/final_cells.py`, placement |
-| Patch size (`frozen`) | reported | | ⟨E_FROZEN⟩ | | 765 cells added, 0 removed, resized or moved, 1,651 nets routed again | frozen |
+| Cell count, final, clock tree and hold buffers apart | reported | 50,200 placed | 60,340 placed | 62,984, of which 5,075 clock tree and 2,740 hold | 63,749, of which 5,161 clock tree and 2,804 hold | `scripts/final_cells.py`, placement |
+| Patch size (`frozen`) | reported | | 13,770 cells added, 3,649 removed, 6,734 resized, 3,478 moved, 34,928 nets routed again; pins, outline and clock trees unchanged | | 765 cells added, 0 removed, resized or moved, 1,651 nets routed again | frozen |
 | Event time, workload and busy events | 600 cycles for the grades | 1,082, 1,293, 1,509 cycles | the same RTL | 570, 781, 997 cycles | 570, 781, 997 cycles | bench |
 | Coverage, mutants | 90% of lines and branches, 26 of 30, 14 of 20 in control | 100% / 99.2%, 30 of 30, 19 of 20 | the same RTL | 100% / 98.8%, 30 of 30, 19 of 20 | 100% / 98.8%, 30 of 30, 19 of 20 | coverage, mutants |
-| Static IR drop | 2.5% per rail | 0.08% | ⟨E_IR⟩ | 0.07% | 0.07% | ir |
-| DRC (main rules), LVS, routing, antennas, equivalence, gate-level runs | pass | pass | ⟨E_PASS⟩ | pass | pass | drc, lvs, routing, antenna, equiv, rtl, gatesim |
-| Scan shift (16 chains), four-state, flop resets, corner files | pass | pass, 1,040 cycles | pass, 1,040 cycles | pass, 1,044 cycles | ⟨M_SCAN⟩ | own checks |
+| Static IR drop | 2.5% per rail | 0.08% | 0.07% | 0.07% | 0.07% | ir |
+| DRC (main rules), LVS, routing, antennas, equivalence, gate-level runs | pass | pass | pass | pass | pass | drc, lvs, routing, antenna, equiv, rtl, gatesim |
+| Scan shift (16 chains), four-state, flop resets, corner files | pass | pass, 1,040 cycles | pass, 1,040 cycles | pass, 1,044 cycles | pass, 1,100 cycles | own checks |
 
 Figures are from the `--record` runs (`runs/signoff.csv`) and the own checks
 of `axifix2`; the crossing hold is from `make handoff` in the same clone
 (`runs/handoff.rst`). The outline, pins, pin order and SRAM rows are those of
-every earlier release (`make pins-check` ⟨PINS⟩). Release 1.3's `[frozen]`
+every earlier release (`make pins-check` passed on all four). Release 1.3's `[frozen]`
 check holds it to the grade's final database of this run, with 194
 clock-tree changes allowed by name.
 
-Open in the rebuild: ⟨OPEN_REBUILD⟩
+Open in the rebuild: one clean `make signoff` of all four databases from an empty `build/`, and
+the kit's extra DRC tables on the rebuilt layouts (Status).
 
 ## Release 1.3, in progress
 
@@ -396,7 +403,7 @@ two-input gates (`make unit-cells` gives the count per unit).
 
 ## Status
 
-At the stage inputs of commit ⟨C⟩ and run `axifix2` unless named:
+At commit 0d9db15 (stage inputs those of 8bf7755) and run `axifix2` unless named:
 
 - Closed: the AXI front end refuses a write with a beat held when the core
   enters reset, and the locked bench's `reset_write` run, with its eight
@@ -407,7 +414,7 @@ At the stage inputs of commit ⟨C⟩ and run `axifix2` unless named:
   the integration notes' AXI reset window, as the design behaves.
 - Closed: the four databases rebuilt with the mended front end, each at
   SIGNOFF PASS with `--record` and `--release`, and the project's own checks
-  ⟨OWN_SUMMARY⟩. The flow changes that the rebuild needed are in
+  (0 failed on each). The flow changes that the rebuild needed are in
   `runs/split_write_mend.rst`: a buffer of its own on each output that the
   frozen flow's repair rounds leave on its register's net
   (`flow/gandak_trg/port_buffers.tcl`), a clock trim of the AXI chain and the
@@ -417,16 +424,19 @@ At the stage inputs of commit ⟨C⟩ and run `axifix2` unless named:
   their new cells apart from the frozen rounds' and trying an earlier tree
   point for a short SRAM lead.
 - CI: `make test` (`.ci/run`) on a clean clone of 1c29047 with an empty HOME,
-  14 passed, 0 failed, in 806 s, and on a clean clone of 8bf7755, ⟨CI2⟩ (the
-  commits after it change records only).
-- ⟨HANDOFF⟩
+  14 passed, 0 failed, in 806 s, and on a clean clone of 8bf7755, 14 passed, 0 failed, in 1086 s (the
+  commits after it change the ECO's sign-off configuration and records).
+- Closed: `make handoff` of the four rebuilt databases and `make pins-check`
+  on all four (`runs/handoff.rst`); the integration notes give their crossing
+  hold and static drop.
 - Open: one clean `make signoff` that builds all four databases from an empty
   `build/` at one commit (the rebuild above ran in steps, with the grade's
   early stages taken from `axifix1`); release 1.3's release run and the
   kit's extra DRC tables on its layout; the extra DRC tables on the rebuilt
   frozen, ECO and grade layouts (they ran on the earlier layouts only).
-- Left open and listed (Known weaknesses): the new refusal logic is reached
-  by no drawn mutant; reads across a core reset rest on reasoning (a read is
+- Left open and listed (Known weaknesses): the rebuilt ECO's hold at the
+  fast corner is +0.014 ns, its thinnest margin (limit 0; release 1.0's ECO
+  kept +0.006 ns); the new refusal logic is reached by no drawn mutant; reads across a core reset rest on reasoning (a read is
   passed to the core at once and answered while the core is still in reset),
   not on a test of their own; and the weaknesses of the earlier releases
   below as far as they still apply.
@@ -483,7 +493,7 @@ tcllib and the IHP SG13G2 PDK in `$PDK_ROOT`. Sign-off is the machine's
 |---|---|
 | `make test` | the landing checks: `signoff run signoff/gandak_trg.toml --only lock,design,bench,mutants,coverage`, the kit update check and its faults, the faster grade's `--only lock,design,bench`, four-state run and `make gating-equiv`, release 1.3's patched sources with `--only lock,design,bench,mutants,coverage` and its four-state run, the ECO configuration's lock check, the flow through global placement, `signoff run --early` on the placed database, the floorplan check, flop resets and four-state |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make gating-equiv` | the grade's registers against release 1.1's grade RTL (from commit 180d049), each clock gate as a load enable, and its fault case |
+| `make gating-equiv` | the grade's registers against release 1.1's grade RTL (from commit 180d049), with the AXI front end as it is now on both sides, each clock gate as a load enable, and its fault case |
 | `make place` | synthesis, floorplan and placement |
 | `make final` | clock tree, routing, the clock trim and the repair rounds on the routed database, port buffers, fill, final database, netlist and GDS |
 | `make kit-update` | writes the updated kit views into `build/kit_update/` and checks them |
