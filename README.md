@@ -360,7 +360,8 @@ sign-off figures exactly.
 - With the hand-off's corners corrected, the ECO's crossing paths keep 0.058
   ns of hold slack at the fast corner, not the 0.075 ns that the earlier
   hand-offs gave, so the integration notes now ask the chip for the two
-  clock edges within 0.05 ns at the pins, where they asked 0.07 ns.
+  clock edges within 0.05 ns at the pins, where they asked 0.07 ns. The
+  rebuilt ECO keeps 0.087 ns.
 - The faster grade's clock stage carries three figures measured on its first
   run's final database (the AXI chain aimed 0.13 ns late, the SRAM clocks
   aimed at 0.87 ns, the reset synchronizer moved beside the AXI interface).
@@ -374,13 +375,15 @@ sign-off figures exactly.
 - The ECO has 2,936 mux4 cells fewer and about 12,300 gates more, so its
   logic is some 42,000 instances, 32% over the planned 32,000 that the
   project's cell count holds the synthesized netlist to. The kit update's exit
-  criterion is the standard-cell area, which grew by 1.10%.
+  criterion is the standard-cell area, which grew by 1.10% (1.13% in the
+  rebuild).
 - The SRAM clock lead window leaves little room: the clock stages place the
   SRAM clocks on estimates, and in the rebuild with the mended front end the
-  frozen database, the ECO and the grade each needed SRAM clock buffers moved
-  to another tree point on the routed database (the frozen flow's clock trim,
-  the ECO's repair rounds and the grade's SRAM clock stage). Release 1.0's
-  ECO kept a crossing skew of 0.271 ns against the limit of 0.3 ns.
+  frozen database and the grade needed SRAM clock buffers moved to another
+  tree point on the routed database (the frozen flow's clock trim and the
+  grade's SRAM clock stage); the ECO's repair rounds then found its SRAM
+  clocks inside the window. Release 1.0's ECO kept a crossing skew of
+  0.271 ns against the limit of 0.3 ns (0.166 ns in the rebuild).
 - The frozen flow's clock trim assumes 0.16 ns for each AXI chain stage it
   adds, as the clock stage measured its stages; the two stages it added in
   `axifix2` moved the AXI crossing registers by 0.177 ns, since a stage added
