@@ -85,6 +85,12 @@ every port. The frozen and ECO branches and release 1.3's sign-off were stopped.
 - 8bf7755: ``flow/gandak_trg/clock_trim.tcl`` between the frozen flow's routing and its first
   repair round. ``make -j2 -k signoff-frozen signoff-eco`` rebuilt the frozen database from there
   and the ECO from the new frozen final database.
+- 0d9db15: the ECO's ``--record`` run from ``make`` failed the ``frozen`` check, because its
+  exception ``clock_sram_*`` matched no change (the trim had set the SRAM clocks and the ECO's
+  rounds moved none). With the exception taken out, the ECO's ``--record`` and ``--release``
+  runs were started by hand side by side on the same database (``signoff run
+  signoff/gandak_trg_eco.toml -j 6 --record`` under the record lock, and ``--release``), and
+  ``make own-checks-eco`` had already run on it.
 
 The stages that changed, from the logs of ``axifix2``:
 
