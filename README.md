@@ -427,8 +427,8 @@ At commit 0d9db15 (stage inputs those of 8bf7755) and run `axifix2` unless named
   their new cells apart from the frozen rounds' and trying an earlier tree
   point for a short SRAM lead.
 - CI: `make test` (`.ci/run`) on a clean clone of 1c29047 with an empty HOME,
-  14 passed, 0 failed, in 806 s, and on a clean clone of 8bf7755, 14 passed, 0 failed, in 1086 s (the
-  commits after it change the ECO's sign-off configuration and records).
+  14 passed, 0 failed, in 806 s, and on a clean clone of 8bf7755, 14 passed, 0 failed, in 1086 s, and on a clean clone of 3d6e36d, 14
+  passed, 0 failed, in 1034 s (the commits after it change records only).
 - Closed: `make handoff` of the four rebuilt databases and `make pins-check`
   on all four (`runs/handoff.rst`); the integration notes give their crossing
   hold and static drop.
