@@ -520,7 +520,8 @@ layout of ``release1``, and ``gandak_trg_mu4.png`` the faster grade's signed-off
 from ``power8``; ``release12``'s finish stage wrote the same file. ``gandak_trg_mask.png`` and ``gandak_trg_mask_detail.png`` show
 ``mask3``'s layout with the cells that the ECO added in red (``make mask-image``). The ``axifix`` rows are
 the rebuild with the mended AXI front end; ``gandak_trg_axifix2.png``, ``gandak_trg_eco_axifix2.png``,
-``gandak_trg_mu4_axifix2.png`` and ``gandak_trg_mask_axifix2.png`` are its four layouts, written by the
+``gandak_trg_mu4_axifix2.png`` and ``gandak_trg_mask_axifix2.png`` are its four layouts
+(``gandak_trg_axifix1.png`` and ``gandak_trg_mu4_axifix1.png`` those of ``axifix1``), written by the
 finish stage (``flow/gandak_trg/layout_image.py``), and ``signoff.csv`` holds the rows that its
 ``--record`` runs wrote for all four configurations (before it, those of ``release12`` and
 ``mask3``). Rows ``mask1`` and

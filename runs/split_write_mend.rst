@@ -155,6 +155,34 @@ release 1.3's setup +0.559 ns (was +0.570), hold +0.051 / +0.045 / +0.037 ns (wa
 nets again (was 943 and 2,045). The layouts are not those of before: the netlists changed, so
 placement, clock tree and repair differ, and the figures move with them.
 
+Layout pictures
+---------------
+
+Each picture was written by the finish stage of its database (``flow/gandak_trg/layout_image.py``)
+and copied into ``runs/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Picture
+     - Run and database
+   * - ``gandak_trg_axifix1.png``
+     - ``axifix1``, frozen database whose ``--record`` run failed ``port_buffers``
+   * - ``gandak_trg_mu4_axifix1.png``
+     - ``axifix1``, grade whose own clock check read an SRAM clock 1.003 ns ahead
+   * - ``gandak_trg_axifix2.png``
+     - ``axifix2``, frozen database as signed off (8bf7755)
+   * - ``gandak_trg_eco_axifix2.png``
+     - ``axifix2``, ECO database as signed off
+   * - ``gandak_trg_mu4_axifix2.png``
+     - ``axifix2``, grade as signed off (27c0f2e)
+   * - ``gandak_trg_mask_axifix2.png``
+     - ``axifix2``, release 1.3 as signed off
+
+The frozen database of ``axifix2`` at d3c830c, whose own clock check failed, was rebuilt in the
+same folder from its clock trim on, so no picture of it was kept; it differs from the signed-off
+one by the trim's two AXI chain stages, three SRAM clock connections and the repair that followed.
+
 Not run here
 ------------
 
