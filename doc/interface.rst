@@ -126,11 +126,13 @@ one veto word.
   ``trk_last``. This is one framing error, however long the frame.
 
 ``trk_ready`` is decided one cycle ahead, because it leaves the block from a
-register. In the cycle after a ``trk_last`` that ends a frame early or ends a
-discard it can still be 1, and a beat taken then begins the next frame. That
-frame's further beats wait with ``trk_ready`` at 0 until the bitmap is free,
-which can take an event time, and the frame is then taken to its end even when
-``RUN`` is 0.
+register. Within a frame it can also be 0 for single cycles: while beat 31 is
+awaited, and after the first beat of a frame begun at the edge at which
+``RUN`` is cleared. In the cycle after a ``trk_last`` that ends a frame early
+or ends a discard it can still be 1, and a beat taken then begins the next
+frame. That frame's further beats wait with ``trk_ready`` at 0 until the bitmap
+is free, which can take an event time, and the frame is then taken to its end
+even when ``RUN`` is 0.
 
 After a core reset the first beat begins a frame. A framing error means that
 the block and its neighbours no longer agree on which map belongs to which
