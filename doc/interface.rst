@@ -127,12 +127,12 @@ one veto word.
 
 ``trk_ready`` is decided one cycle ahead, because it leaves the block from a
 register. Within a frame it can also be 0 for single cycles: while beat 31 is
-awaited, and after the first beat of a frame begun at the edge at which
-``RUN`` is cleared. In the cycle after a ``trk_last`` that ends a frame early
-or ends a discard it can still be 1, and a beat taken then begins the next
-frame. That frame's further beats wait with ``trk_ready`` at 0 until the bitmap
-is free, which can take an event time, and the frame is then taken to its end
-even when ``RUN`` is 0.
+awaited, and after the first beat of a frame begun at the edge after the one at
+which ``RUN`` is cleared. In the cycle after a ``trk_last`` that ends a frame
+early or ends a discard it can still be 1, and a beat taken then begins the
+next frame. That frame's further beats wait with ``trk_ready`` at 0 until the
+bitmap is free, which can take an event time, and the frame is then taken to
+its end even when ``RUN`` is 0.
 
 After a core reset the first beat begins a frame. A framing error means that
 the block and its neighbours no longer agree on which map belongs to which
@@ -446,19 +446,19 @@ Resets and outcomes
 
 These are the outcomes wherever two requests meet on one resource.
 
-=========================================  ==================================================================
+=========================================  ==================================================================================
 Case                                       Outcome
-=========================================  ==================================================================
+=========================================  ==================================================================================
 Counter increment and ``CLEAR``            the counter holds the increment of that cycle
 Table access while not idle                ``SLVERR``, no effect
 ``RUN`` cleared during a frame             the frame completes, then ``trk_ready`` stays 0
-``RUN`` cleared between frames             ``trk_ready`` is 0 from the next cycle on
+``RUN`` cleared between frames             ``trk_ready`` is 0 after one more cycle, and a frame begun in that cycle completes
 ``RUN`` set while idle                     frames are taken from the next frame boundary, which is at once
 Write and read complete in one cycle       the write is carried out first
 Core reset alone                           see below
 AXI reset alone                            see below
 Both resets                                each acts as alone
-=========================================  ==================================================================
+=========================================  ==================================================================================
 
 Core reset
 ~~~~~~~~~~
