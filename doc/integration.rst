@@ -246,8 +246,11 @@ rules, and all three with the kit's SRAM views.
 
 Each timing model comes from a session that reads only its own corner, the
 parasitics of that corner and the functional constraints, with ``scan_mode``
-and ``scan_en`` held low. Note that the models list ``VDD`` and ``VSS`` as
-input pins without timing. The SDC files are written from the sign-off
+and ``scan_en`` held low. That session leaves out the constraints' driving
+cells, because the model would otherwise count them into every arc of a pin
+and the chip puts its own driver in front of it. The models therefore assume
+a sharp edge at each input pin, and the chip's driver delay comes on top.
+Note that the models list ``VDD`` and ``VSS`` as input pins without timing. The SDC files are written from the sign-off
 constraints at the slow corner. Their port delays refer to a register near the
 mean clock arrival of each clock (``-reference_pin``), so they name pins inside
 the block's netlist.

@@ -102,13 +102,19 @@ $(HANDOFF_VIEWS) &: $(HANDOFF_STAMP)
 # Timing at each corner in each mode, with the timing models and the SDC
 define handoff_timing
 HANDOFF_TIMING_$(1)_$(2) := $(addprefix $(HANDOFF_REPORTS)/,summary_$(1)_$(2).txt setup_$(1)_$(2).txt hold_$(1)_$(2).txt) \
-  $(if $(filter func,$(1)),$(HANDOFF_OUT)/$(DESIGN)_$(2).lib) $(if $(filter slow,$(2)),$(HANDOFF_OUT)/$(DESIGN).$(1).sdc)
+  $(if $(filter slow,$(2)),$(HANDOFF_OUT)/$(DESIGN).$(1).sdc)
 HANDOFF_TIMING += $$(HANDOFF_TIMING_$(1)_$(2))
 
 $$(HANDOFF_TIMING_$(1)_$(2)) &: $(HANDOFF_VIEWS)
 	$$(call run_handoff,scripts/handoff/timing.tcl,timing_$(1)_$(2),HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_LIBERTY=$(HANDOFF_LIB_$(2)))
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_timing,$(mode),$(corner)))))
+
+# Timing models of the functional mode, each in a session of its own
+HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(DESIGN)_$(corner).lib)
+
+$(HANDOFF_OUT)/$(DESIGN)_%.lib: $(HANDOFF_VIEWS)
+	$(call run_handoff,scripts/handoff/model.tcl,model_$*,HANDOFF_MODEL=1 HANDOFF_MODE=func HANDOFF_CORNER=$* HANDOFF_LIBERTY=$(HANDOFF_LIB_$*))
 
 HANDOFF_SUMMARIES := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_REPORTS)/summary_$(mode)_$(corner).txt))
 
@@ -122,7 +128,7 @@ HANDOFF_IR := $(addprefix $(HANDOFF_REPORTS)/,ir_VDD.txt ir_VSS.txt power_typ.tx
 $(HANDOFF_IR) &: $(HANDOFF_VIEWS)
 	$(call run_handoff,scripts/handoff/ir.tcl,ir,HANDOFF_MODE=func HANDOFF_CORNER=typ HANDOFF_LIBERTY=$(HANDOFF_LIB_typ))
 
-handoff-views: $(HANDOFF_OUT)/$(DESIGN).gds $(HANDOFF_VIEWS) $(HANDOFF_TIMING) $(HANDOFF_REPORTS)/timing.txt $(HANDOFF_IR)
+handoff-views: $(HANDOFF_OUT)/$(DESIGN).gds $(HANDOFF_VIEWS) $(HANDOFF_TIMING) $(HANDOFF_MODELS) $(HANDOFF_REPORTS)/timing.txt $(HANDOFF_IR)
 	@cat $(HANDOFF_REPORTS)/timing.txt
 	@grep -h -E '^(Net|Worstcase IR drop|Percentage drop)' $(HANDOFF_REPORTS)/ir_VDD.txt $(HANDOFF_REPORTS)/ir_VSS.txt
 	@echo "handoff: $(HANDOFF_NAME) database $(HANDOFF_ODB) in $(HANDOFF_OUT)"

@@ -26,4 +26,13 @@ read_spef $out/${design}_$corner.spef
 # Functional mode holds scan_en low here, where the flow leaves it free.
 set ::clock_tree_built 1
 set ::scan_en_free 0
+
+# No driving cells in the model's session
+# write_timing_model counts a port's driving cell into every arc of that port (10.6 ps of
+# clock-to-output at the fast corner), and the chip puts its own driver in front of each pin.
+if {[info exists ::env(HANDOFF_MODEL)]} {
+  rename set_driving_cell sdc_set_driving_cell
+  proc set_driving_cell {args} {}
+}
+
 read_sdc [sdc_file $mode]

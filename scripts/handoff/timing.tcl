@@ -54,12 +54,9 @@ set handle [open $reports/summary_$name.txt w]
 puts $handle $summary
 close $handle
 
-# Timing model and SDC
-# The model is the functional mode's. The SDC of each mode is written once, from the slow
-# corner, and holds the reference registers that the sign-off SDC chose there.
-if {$mode eq "func"} {
-  write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
-}
+# SDC
+# The SDC of each mode is written once, from the slow corner, and holds the reference registers
+# that the sign-off SDC chose there.
 if {$corner eq "slow"} {
   write_sdc -no_timestamp $out/$design.$mode.sdc
 }
