@@ -1,6 +1,52 @@
 Hand-off of releases 1.0 to 1.3
 ===============================
 
+Timing models without driving cells (run ``handoff_models``)
+-------------------------------------------------------------
+
+OpenSTA's ``write_timing_model`` counts a port's driving cell into every arc of that port. The
+sign-off SDC drives the clocks with ``sg13g2_buf_8`` and the other inputs with ``sg13g2_buf_4``,
+so the models of run ``axifix2`` carried those drivers, and the chip then puts its own driver
+in front of each pin again. At the fast corner the clock port's driver alone put 5.5 ps on the
+clock and slowed the root buffer's edge. The models' clock-to-output was too long, and the inputs'
+hold constraints too short, by the data drivers' delay, so the models hid hold at the chip.
+
+Each model now comes from a session of its own (``scripts/handoff/model.tcl``), which reads the
+constraints with ``set_driving_cell`` ignored. ``make handoff-frozen``, ``handoff-eco``,
+``handoff-mu4`` and ``handoff-mask`` ran at 25a8375 on the four databases of ``axifix2`` into a
+folder of their own. Every ``reports/timing.txt`` and SDC is the same as before, since the
+reports keep sign-off's constraints. ``scripts/compare_models.py`` gives the change of each arc
+(first table entry, new minus old, in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Corner
+     - Clock-to-output (76 arcs)
+     - Input hold (408 arcs, rise)
+   * - frozen
+     - slow / typ / fast
+     - -49.2 to -30.5 / -27.3 to -18.0 / -15.1 to -10.6
+     - -12.7 to +135.5 / -6.0 to +74.6 / -3.7 to +38.2
+   * - ECO
+     - slow / typ / fast
+     - -51.1 to -30.7 / -28.4 to -18.1 / -15.6 to -10.7
+     - -14.3 to +145.0 / -7.0 to +80.1 / -3.1 to +41.1
+   * - faster grade
+     - slow / typ / fast
+     - -51.4 to -30.6 / -28.6 to -18.1 / -15.7 to -10.7
+     - -11.3 to +134.5 / -5.1 to +75.2 / -3.1 to +38.5
+   * - release 1.3
+     - slow / typ / fast
+     - -51.4 to -30.6 / -28.6 to -18.1 / -15.7 to -10.7
+     - -11.3 to +134.5 / -5.1 to +75.2 / -3.2 to +38.5
+
+The setup constraints move by the same amounts the other way. The models now assume a sharp
+edge at each input pin. Their constraints are scalars, so the chip's input slew does not
+reach them, which makes its setup view of the inputs slightly optimistic and its hold view
+slightly pessimistic. The hand-offs below were written with the driving cells in the models.
+
 Run ``axifix2``
 ---------------
 

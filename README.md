@@ -454,7 +454,7 @@ At commit 0d9db15 (stage inputs those of 8bf7755) and run `axifix2` unless named
 |---|---|
 | `gandak_trg.gds` | layout |
 | `gandak_trg.lef` | abstract |
-| `gandak_trg_{slow,typ,fast}.lib` | timing models, functional mode, one session per corner |
+| `gandak_trg_{slow,typ,fast}.lib` | timing models, functional mode, one session per corner, without the constraints' driving cells |
 | `gandak_trg.v` | netlist without supply pins, fill and antenna cells |
 | `gandak_trg_{slow,typ,fast}.spef` | extracted parasitics (max, nominal and min RC) |
 | `gandak_trg.{func,shift}.sdc` | constraints of each mode |
