@@ -127,9 +127,15 @@ define signoff_runs
 	echo $$failed > $(SIGNOFF_STATUS)/$(1).signoff
 endef
 
-.PHONY: signoff signoff-frozen signoff-eco signoff-mu4 signoff-mask four-state
+.PHONY: signoff signoff-frozen signoff-eco signoff-mu4 signoff-mask four-state directed
 four-state:
 	@scripts/four_state.sh rtl
+
+# Directed testbench of reads across a core reset and of trk_ready within a frame, on release
+# 1.0's RTL and the faster grade's
+directed:
+	@DIRECTED_OUT=build/directed/gandak_trg scripts/directed.sh
+	@DESIGN_JSON=design_mu4.json DIRECTED_OUT=build/directed/gandak_trg_mu4 scripts/directed.sh
 
 signoff-frozen: final
 	$(call signoff_runs,$(DESIGN))

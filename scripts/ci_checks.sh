@@ -71,5 +71,9 @@ step flop_resets scripts/check_flop_resets.py build/gandak_trg/synth/gandak_trg.
 
 step four_state scripts/four_state.sh rtl
 
+step directed env DIRECTED_OUT=build/ci/directed scripts/directed.sh
+
+step grade_directed env DESIGN_JSON=design_mu4.json DIRECTED_OUT=build/ci/grade_directed scripts/directed.sh
+
 echo "${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ]

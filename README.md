@@ -392,8 +392,11 @@ sign-off figures exactly.
 - The front end's refusal of a write split across a core reset is reached by
   no drawn mutant; its evidence is the locked bench's eight directed writes
   and their failure on the RTL before the mend. Reads across a core reset
-  rest on reasoning (a read is passed to the core at once and answered while
-  the core is still in reset), not on a test of their own.
+  are checked by the directed testbench (`make directed`,
+  `runs/directed.rst`) on release 1.0's and the grade's RTL, not on release
+  1.3's, and only where the interface states the answer: where a read taken
+  ten or more cycles before the reset turns from OKAY to SLVERR is left to
+  the design.
 
 The locked limits give `cells = 64000`, a ceiling at twice the estimate,
 since synthesis settings alone move the count by half (the first synthesis
@@ -439,10 +442,8 @@ At commit 0d9db15 (stage inputs those of 8bf7755) and run `axifix2` unless named
   frozen, ECO and grade layouts (they ran on the earlier layouts only).
 - Left open and listed (Known weaknesses): the rebuilt ECO's hold at the
   fast corner is +0.014 ns, its thinnest margin (limit 0; release 1.0's ECO
-  kept +0.006 ns); the new refusal logic is reached by no drawn mutant; reads across a core reset rest on reasoning (a read is
-  passed to the core at once and answered while the core is still in reset),
-  not on a test of their own; and the weaknesses of the earlier releases
-  below as far as they still apply.
+  kept +0.006 ns); the new refusal logic is reached by no drawn mutant; and
+  the weaknesses of the earlier releases below as far as they still apply.
 
 ## Hand-off
 
@@ -494,7 +495,8 @@ tcllib and the IHP SG13G2 PDK in `$PDK_ROOT`. Sign-off is the machine's
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks: `signoff run signoff/gandak_trg.toml --only lock,design,bench,mutants,coverage`, the kit update check and its faults, the faster grade's `--only lock,design,bench`, four-state run and `make gating-equiv`, release 1.3's patched sources with `--only lock,design,bench,mutants,coverage` and its four-state run, the ECO configuration's lock check, the flow through global placement, `signoff run --early` on the placed database, the floorplan check, flop resets and four-state |
+| `make test` | the landing checks: `signoff run signoff/gandak_trg.toml --only lock,design,bench,mutants,coverage`, the kit update check and its faults, the faster grade's `--only lock,design,bench`, four-state run and `make gating-equiv`, release 1.3's patched sources with `--only lock,design,bench,mutants,coverage` and its four-state run, the ECO configuration's lock check, the flow through global placement, `signoff run --early` on the placed database, the floorplan check, flop resets and four-state, and the directed testbench on release 1.0's and the grade's RTL |
+| `make directed` | the directed testbench of reads across a core reset and of `trk_ready` within a frame, on release 1.0's and the grade's RTL (`runs/directed.rst`) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make gating-equiv` | the grade's registers against release 1.1's grade RTL (from commit 180d049), with the AXI front end as it is now on both sides, each clock gate as a load enable, and its fault case |
 | `make place` | synthesis, floorplan and placement |
