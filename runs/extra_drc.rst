@@ -214,3 +214,55 @@ marker database (``extra.lyrdb``) holds 272 categories and no item, and the mark
 the main tables (9, 41 and 540 categories) hold no item either. The whole check took 3 hours 54
 minutes (14,027 s), nearly all of it beside ``make signoff`` (loads of 3 to 22 on 15 cores read at its samples).
 The density rules were not run.
+
+Frozen and release 1.3 layouts with the mended front end
+--------------------------------------------------------
+
+Runs ``drc_extra_axifix2`` and ``drc_extra_mask`` put the frozen layout and release 1.3's
+layout of ``axifix2`` through the same tables, each on one core, started side by side at 02:15
+UTC in the clone that built ``axifix2``, beside the release run ``clean1``. The layouts are
+``build/gandak_trg/final/gandak_trg.gds`` (MD5 ``c9d7d17ed37ebb47942dc157cb41b36d``) and
+``build/gandak_trg_mask/final/gandak_trg.gds`` (MD5 ``8a66db36d41c97ace7d223196e19f17b``).
+``clean1`` rebuilt both with the same DEF, and ``scripts/gds_same.py`` finds their GDS equal
+record by record apart from the write dates, so these are runs on the rebuilt layouts:
+
+.. code-block:: text
+
+   signoff run signoff/gandak_trg_drc_extra.toml --only drc -j 1 --out /var/cache/gandak/drcx2_frozen
+   2026-12-27 05:15:17 +0000: Memory Usage (7442248K) : KLayout DRC run for maximum ruleSet completed in 9889.4 seconds
+   PASS  drc          3 of 3 items passed, 11262 s
+
+   signoff run signoff/gandak_trg_mask_drc_extra.toml --only drc -j 1 --out /var/cache/gandak/drcx2_mask
+   2026-12-27 05:11:06 +0000: Memory Usage (7925564K) : KLayout DRC run for maximum ruleSet completed in 10064.29 seconds
+   PASS  drc          3 of 3 items passed, 11628 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deck
+     - Frozen
+     - Release 1.3
+     - Markers
+   * - ``sg13g2_maximal.drc``, flat, one thread
+     - 9,889 s
+     - 10,064 s
+     - 0
+   * - ``ihp-sg13g2.drc``, ``nwell`` and ``nbulay``
+     - 252 s
+     - 264 s
+     - 0
+   * - ``ihp-sg13g2.drc``, front-end tables
+     - 456 s
+     - 564 s
+     - 0
+   * - ``ihp-sg13g2.drc``, back-end tables (``main``)
+     - 458 s
+     - 507 s
+     - 0
+
+Each of the extra deck's 292 rules printed ``0 error(s)`` on both layouts, and every marker
+database (272, 9, 41 and 540 categories) holds no item. The density rules were not run. The
+two runs held about 7.5 and 7.9 GB each at the end of the extra deck, and beside ``clean1``'s
+three flows they left too little memory: the kernel stopped the ECO's replacement stage there
+(``clean1.rst``). The ECO and grade layouts of ``axifix2`` have not been through the extra
+tables.
