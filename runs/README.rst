@@ -506,6 +506,60 @@ fix of every run that changed something.
      - 0 (main rules)
      - 1.428
      - `<split_write_mend.rst>`_
+   * - clean1
+     - sign-off, frozen (b52814f, one ``make signoff`` from an empty build folder)
+     - +0.653
+     - 0.00
+     - +0.030
+     - n/a
+     - 0 (main rules)
+     - 1.335
+     - `<clean1.rst>`_
+   * - clean1
+     - sign-off, ECO (b52814f, its chain run a second time after the kernel stopped it)
+     - +0.839
+     - 0.00
+     - +0.014
+     - n/a
+     - 0 (main rules)
+     - 1.350
+     - `<clean1.rst>`_
+   * - clean1
+     - sign-off, grade 1.2 (b52814f)
+     - +0.595
+     - 0.00
+     - +0.036
+     - n/a
+     - 0 (main rules)
+     - 1.414
+     - `<clean1.rst>`_
+   * - clean1
+     - sign-off, release 1.3 (b52814f)
+     - +0.559
+     - 0.00
+     - +0.037
+     - n/a
+     - 0 (main rules)
+     - 1.428
+     - `<clean1.rst>`_
+   * - drc_extra_axifix2
+     - extra DRC, frozen (axifix2, equal to clean1)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (extra and main rules)
+     - 1.335
+     - `<extra_drc.rst>`_
+   * - drc_extra_mask
+     - extra DRC, release 1.3 (axifix2, equal to clean1)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (extra and main rules)
+     - 1.428
+     - `<extra_drc.rst>`_
 
 ``power1`` to ``power4`` started from a first placement of release 1.2's grade whose log was
 not kept, so their overflow is not given, and their slacks are the clock stage's own figures on
@@ -524,5 +578,6 @@ the rebuild with the mended AXI front end; ``gandak_trg_axifix2.png``, ``gandak_
 (``gandak_trg_axifix1.png`` and ``gandak_trg_mu4_axifix1.png`` those of ``axifix1``), written by the
 finish stage (``flow/gandak_trg/layout_image.py``), and ``signoff.csv`` holds the rows that its
 ``--record`` runs wrote for all four configurations (before it, those of ``release12`` and
-``mask3``). Rows ``mask1`` and
+``mask3``). The ``clean1`` rows are the same databases built again from an empty build folder,
+and its ``--record`` runs wrote the same figures into ``signoff.csv``. Rows ``mask1`` and
 ``mask4`` give the patch stage's own figures, the others sign-off's.

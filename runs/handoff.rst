@@ -1,6 +1,19 @@
 Hand-off of releases 1.0 to 1.3
 ===============================
 
+Run ``clean1``
+--------------
+
+``make handoff`` and ``make pins-check`` ran in the clone of ``clean1`` at 8d0dfab, from 05:55 to
+06:20 UTC, once its four databases were built (``clean1.rst``). Every view, SDC and model equals
+the one that ``handoff_models`` wrote from ``axifix2``'s databases below, byte for byte, and each
+``reports/timing.txt`` differs only in its first line, which names the database's path. The
+figures below therefore stand for ``clean1``.
+
+.. code-block:: text
+
+   PASS pins-check: north south west of the databases frozen eco mu4 mask match doc/pins
+
 Timing models without driving cells (run ``handoff_models``)
 -------------------------------------------------------------
 

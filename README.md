@@ -12,7 +12,7 @@ and a late kit update was then absorbed by an ECO on the routed database. The
 faster grade has four match units, takes events about twice as fast, and is
 built on the updated kit from synthesis on; release 1.2's grade gates the
 clocks of the registers that load on an enable and sizes its clock tree to
-its load. Release 1.3, in progress, adds a mask of hot veto tiles to the
+its load. Release 1.3 adds a mask of hot veto tiles to the
 faster grade as a functional ECO on the grade's routed database.
 
 The AXI front end, which all four databases share, now refuses a write that
@@ -26,23 +26,15 @@ was, are in the sections further down and rebuild from their release commits.
 
 ## The four databases with the mended front end
 
-Run `axifix2` built and signed off the four databases in one clone of
-d3c830c with `build/` on a cache folder of its own, into which the later
-commits were pulled as the rebuild found faults in the flow; the databases
-are those of the stage inputs of 8bf7755 and the sign-off configurations
-those of 0d9db15 (`runs/split_write_mend.rst`). `make` built the frozen
-database from nothing, and again from its clock trim on at 8bf7755, and the
-ECO from that final database. The faster grade's stages up to its repair
-rounds came from run `axifix1` (a `make signoff` in a clean clone of
-b655c87), whose build folder was copied in and which `make` took as up to
-date, since those stages' inputs are the same at both commits; `make`
-rebuilt the grade's SRAM clock stage and final database and release 1.3 from
-its patch on. Each configuration ran with `--record` and then `--release` and
-the own checks, from `make`, but for the ECO: its `--record` run failed the
-`frozen` check on an exception that matched no change, and after the
-configuration was corrected (0d9db15) its `--record` and `--release` runs
-were started by hand side by side; `make own-checks-eco` had run on the
-same database before.
+Run `clean1` built and signed off the four databases with one `make signoff`
+in a clean clone of b52814f, from an empty `build/` (`runs/clean1.rst`). The
+kernel stopped the ECO's replacement stage for want of memory, with two extra
+DRC runs beside it, and `make signoff-eco` built the ECO again in the same
+clone from that stage on. The databases equal those of run `axifix2`, which
+built them in steps as the rebuild found faults in the flow
+(`runs/split_write_mend.rst`): the final DEF files are the same, the GDS files
+are equal apart from their write dates (`scripts/gds_same.py`), and every
+figure of the `--record` runs is the same.
 
 | Configuration | `--record` | `--release` | Own checks |
 |---|---|---|---|
@@ -51,8 +43,7 @@ same database before.
 | `signoff/gandak_trg_mu4.toml` (faster grade, release 1.2) | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | 0 failed |
 | `signoff/gandak_trg_mask.toml` (release 1.3) | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed | 0 failed |
 
-Nothing needed `signoff/pending`. The rebuild is not one clean `make signoff`
-of all four databases from an empty `build/`: that run is open (Status).
+Nothing needed `signoff/pending`.
 
 | Target | Limit | Frozen | ECO (updated kit) | Faster grade (release 1.2) | Release 1.3 | Check |
 |---|---|---|---|---|---|---|
@@ -77,16 +68,18 @@ of all four databases from an empty `build/`: that run is open (Status).
 | Scan shift (16 chains), four-state, flop resets, corner files | pass | pass, 1,040 cycles | pass, 1,040 cycles | pass, 1,044 cycles | pass, 1,100 cycles | own checks |
 
 Figures are from the `--record` runs (`runs/signoff.csv`) and the own checks
-of `axifix2`; the crossing hold is from `make handoff` in the same clone
-(`runs/handoff.rst`). The outline, pins, pin order and SRAM rows are those of
+of `clean1`, equal to those of `axifix2`; the crossing hold is from `make
+handoff` on `axifix2`'s databases (`runs/handoff.rst`). The outline, pins, pin order and SRAM rows are those of
 every earlier release (`make pins-check` passed on all four). Release 1.3's `[frozen]`
 check holds it to the grade's final database of this run, with 194
 clock-tree changes allowed by name.
 
-Open in the rebuild: one clean `make signoff` of all four databases from an empty `build/`, and
-the kit's extra DRC tables on the rebuilt layouts (Status).
+The kit's extra DRC tables found no marker on the rebuilt frozen and release
+1.3 layouts (runs `drc_extra_axifix2` and `drc_extra_mask`,
+`runs/extra_drc.rst`). The rebuilt ECO and grade layouts have not been through
+them (Status).
 
-## Release 1.3, in progress
+## Release 1.3
 
 Release 1.3 adds three registers, `TILE_MASK0` to `TILE_MASK2` at 0x0030 to
 0x0038, whose bits mask veto tiles that stick at 1 (`doc/interface.rst`,
@@ -96,19 +89,22 @@ that `make mask-src` applies to copies, and `eco/mask/patch.tcl` edits the
 routed database at each changed point with the start cells locked
 (`doc/specification.rst`, section "Hot-tile mask (release 1.3)"). The fourth
 database is `build/gandak_trg_mask/`, judged by `signoff/gandak_trg_mask.toml`.
-Its figures with the mended front end are those of the table above (run
-`axifix2`); the record of the ECO's development, runs `mask1` to `mask4` on the
+Its figures with the mended front end are those of the table above (runs
+`clean1` and `axifix2`); the record of the ECO's development, runs `mask1` to `mask4` on the
 grade before the mend, is `runs/mask_eco.rst`, with the layout pictures of run
 `mask3` and the added cells marked (`runs/gandak_trg_mask.png`,
 `runs/gandak_trg_mask_detail.png`). `runs/gandak_trg_mask_axifix2.png` is the
 rebuilt layout.
 
+Its release run is `clean1` (above): `make signoff` from an empty `build/`
+started at 02:13 UTC, release 1.3's configuration passed with `--record` at
+05:13 and `--release` at 05:43, its own checks ended at 05:49, and the last
+of the four, the ECO run a second time, ended at 06:47, 4 hours 33 minutes
+after the start. The kit's extra DRC tables found no marker on its layout (run
+`drc_extra_mask`, `runs/extra_drc.rst`).
+
 Open in release 1.3:
 
-- The release run: one `make signoff` that builds all four databases from an
-  empty `build/`, each at SIGNOFF PASS with `--record` and `--release` and
-  the own checks, within five hours. It has not been run.
-- The kit's extra DRC tables on release 1.3's layout have not been run.
 - In run `mask3`, 193 of the repair round's 216 hold buffers sat on the map
   ports' paths: the mask's two clock leaves load the hub branch net above the
   map buffer's pin entry gate, whose 224 flops then clock 0.21 ns later at
@@ -300,9 +296,11 @@ sign-off figures exactly.
   hours 36 minutes). The main tables after it found nothing
   either. Run `drc_extra_grade12` did the same on release 1.2's grade
   layout (3 hours 27 minutes in the extra deck, no marker in any table).
-  These runs are not part of
-  `make signoff`, and none has run on the layouts rebuilt with the mended
-  front end. The density rules are not run.
+  Runs `drc_extra_axifix2` and `drc_extra_mask` did the same on the frozen
+  and release 1.3 layouts rebuilt with the mended front end (2 hours 45 and
+  2 hours 48 minutes in the extra deck, no marker in any table). These runs
+  are not part of `make signoff`, and the rebuilt ECO and grade layouts have
+  not been through them. The density rules are not run.
 - The static IR drop is judged at feed points where the chip's TopMetal2
   straps are assumed to cross the block's TopMetal1 straps (one pair every
   150 um). A chip grid with another pitch needs the check again.
@@ -397,6 +395,13 @@ sign-off figures exactly.
   1.3's, and only where the interface states the answer: where a read taken
   ten or more cycles before the reset turns from OKAY to SLVERR is left to
   the design.
+- The hand-off's timing models give each input's setup and hold as one
+  number, written for a sharp edge at the pin, so the chip's input slew does
+  not reach them: its setup view of the inputs is slightly optimistic and its
+  hold view slightly pessimistic. The hand-offs of the earlier releases
+  counted the block's own assumed drivers into the models' arcs
+  (`runs/handoff.rst`), which hid up to 41 ps of hold at the chip at the fast
+  corner.
 
 The locked limits give `cells = 64000`, a ceiling at twice the estimate,
 since synthesis settings alone move the count by half (the first synthesis
@@ -409,37 +414,39 @@ two-input gates (`make unit-cells` gives the count per unit).
 
 ## Status
 
-At commit 0d9db15 (stage inputs those of 8bf7755) and run `axifix2` unless named:
+At commit 3930431 (the commits after it change records only), with the
+databases of run `clean1`, built at b52814f, whose stage inputs and sign-off
+configurations are unchanged since, unless named:
 
-- Closed: the AXI front end refuses a write with a beat held when the core
-  enters reset, and the locked bench's `reset_write` run, with its eight
-  writes split across a core reset, passes at seeds 1 to 8 on all three
-  RTL sets (1 to 40 on release 1.0's); the interface's "Core reset" section
-  says so, and review rows R6 and S3 name the run.
-- Closed: the interface's framing, map, `IDLE` and reset-edge sentences and
-  the integration notes' AXI reset window, as the design behaves.
-- Closed: the four databases rebuilt with the mended front end, each at
+- Closed: the interface's "Framing" paragraph again says that `trk_ready` can
+  be 0 for single cycles within a frame, while beat 31 is awaited and after
+  the first beat of a frame begun at the edge after the one at which `RUN` is
+  cleared, and the outcome table gives `trk_ready` one more cycle at 1 after
+  `RUN` is cleared between frames. The directed testbench (`make directed`,
+  `runs/directed.rst`) checks both on release 1.0's and the grade's RTL, and
+  checks reads across a core reset there too.
+- Closed: the hand-off's timing models leave out the constraints' driving
+  cells, which the models had counted into every arc of a pin (up to 15.7 ps
+  of clock-to-output and 41.1 ps of input hold at the fast corner on the
+  rebuilt databases, `runs/handoff.rst`).
+- Closed: the four databases with the mended front end, from one `make
+  signoff` in a clean clone at one commit from an empty `build/`, each at
   SIGNOFF PASS with `--record` and `--release`, and the project's own checks
-  (0 failed on each). The flow changes that the rebuild needed are in
-  `runs/split_write_mend.rst`: a buffer of its own on each output that the
-  frozen flow's repair rounds leave on its register's net
-  (`flow/gandak_trg/port_buffers.tcl`), a clock trim of the AXI chain and the
-  SRAM clock points on the frozen routed database
-  (`flow/gandak_trg/clock_trim.tcl`), long SRAM leads moved one tree point
-  later in the grade's SRAM clock stage, and the ECO's repair rounds naming
-  their new cells apart from the frozen rounds' and trying an earlier tree
-  point for a short SRAM lead.
-- CI: `make test` (`.ci/run`) on a clean clone of 1c29047 with an empty HOME,
-  14 passed, 0 failed, in 806 s, and on a clean clone of 8bf7755, 14 passed, 0 failed, in 1086 s, and on a clean clone of 3d6e36d, 14
-  passed, 0 failed, in 1034 s (the commits after it change records only).
-- Closed: `make handoff` of the four rebuilt databases and `make pins-check`
-  on all four (`runs/handoff.rst`); the integration notes give their crossing
-  hold and static drop.
-- Open: one clean `make signoff` that builds all four databases from an empty
-  `build/` at one commit (the rebuild above ran in steps, with the grade's
-  early stages taken from `axifix1`); release 1.3's release run and the
-  kit's extra DRC tables on its layout; the extra DRC tables on the rebuilt
-  frozen, ECO and grade layouts (they ran on the earlier layouts only).
+  (0 failed on each), equal to `axifix2`'s. The ECO's chain ran a second
+  time after the kernel stopped its replacement stage for want of memory
+  (`runs/clean1.rst`).
+- Closed: the kit's extra DRC tables on the rebuilt frozen and release 1.3
+  layouts, no marker (`runs/extra_drc.rst`).
+- Closed earlier and still true: the AXI front end refuses a write with a beat
+  held when the core enters reset (locked bench `reset_write`); the
+  interface's framing, map, `IDLE` and reset-edge sentences and the
+  integration notes' AXI reset window; `make handoff` and `make pins-check`
+  of the four databases, run again in the `clean1` clone with the same views
+  as from `axifix2`'s databases (`runs/handoff.rst`).
+- CI: `make test` (`.ci/run`) on a clean clone of 8d0dfab with an empty HOME,
+  16 passed, 0 failed, in 936 s, and on a clean clone of 3930431, 16 passed,
+  0 failed, in 1035 s.
+- Open: the kit's extra DRC tables on the rebuilt ECO and grade layouts.
 - Left open and listed (Known weaknesses): the rebuilt ECO's hold at the
   fast corner is +0.014 ns, its thinnest margin (limit 0; release 1.0's ECO
   kept +0.006 ns); the new refusal logic is reached by no drawn mutant; and
