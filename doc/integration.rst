@@ -264,7 +264,7 @@ points above. Its activity is stated in the report. Every data input toggles
 0.1 times per ``core_clk`` cycle and OpenSTA carries that through the logic,
 which gives about twice the power of the testbench's workload.
 
-The four databases give these figures in run ``axifix2`` (slack in ns, frozen, ECO, faster
+The four databases give these figures in runs ``axifix2`` and ``clean1`` (slack in ns, frozen, ECO, faster
 grade and release 1.3):
 
 ======  ======  =================================  =============================  =============================

@@ -22,7 +22,7 @@ database and its ECO, the faster grade and release 1.3. Their layouts are
 those of this section; the releases' earlier layouts, with the front end as it
 was, are in the sections further down and rebuild from their release commits.
 
-![Routed layout of the faster grade, run axifix2](runs/gandak_trg_mu4_axifix2.png)
+![Routed layout of the faster grade, runs axifix2 and clean1](runs/gandak_trg_mu4_axifix2.png)
 
 ## The four databases with the mended front end
 
@@ -69,7 +69,8 @@ Nothing needed `signoff/pending`.
 
 Figures are from the `--record` runs (`runs/signoff.csv`) and the own checks
 of `clean1`, equal to those of `axifix2`; the crossing hold is from `make
-handoff` on `axifix2`'s databases (`runs/handoff.rst`). The outline, pins, pin order and SRAM rows are those of
+handoff` in the same clone, equal to that on `axifix2`'s databases
+(`runs/handoff.rst`). The outline, pins, pin order and SRAM rows are those of
 every earlier release (`make pins-check` passed on all four). Release 1.3's `[frozen]`
 check holds it to the grade's final database of this run, with 194
 clock-tree changes allowed by name.
