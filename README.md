@@ -445,8 +445,9 @@ configurations are unchanged since, unless named:
   of the four databases, run again in the `clean1` clone with the same views
   as from `axifix2`'s databases (`runs/handoff.rst`).
 - CI: `make test` (`.ci/run`) on a clean clone of 8d0dfab with an empty HOME,
-  16 passed, 0 failed, in 936 s, and on a clean clone of 3930431, 16 passed,
-  0 failed, in 1035 s.
+  16 passed, 0 failed, in 936 s, on a clean clone of 3930431, 16 passed,
+  0 failed, in 1035 s, and on a clean clone of 0e0592d, 16 passed, 0 failed,
+  in 1018 s.
 - Open: the kit's extra DRC tables on the rebuilt ECO and grade layouts.
 - Left open and listed (Known weaknesses): the rebuilt ECO's hold at the
   fast corner is +0.014 ns, its thinnest margin (limit 0; release 1.0's ECO
