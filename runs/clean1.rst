@@ -74,7 +74,9 @@ Every database is the same as ``axifix2``'s: the final DEF files have the same M
 GDS files are equal record by record apart from their write dates (``scripts/gds_same.py``),
 and every figure of the ``--record`` runs is the same to the last digit but the bench's
 simulation time. The finish stages wrote the same layout pictures, byte for byte, as those
-committed for ``axifix2`` (``gandak_trg_axifix2.png`` and the ECO's, grade's and release 1.3's). The figures in the
+committed for ``axifix2``, so those are ``clean1``'s layout pictures too:
+``gandak_trg_axifix2.png`` (frozen), ``gandak_trg_eco_axifix2.png`` (ECO),
+``gandak_trg_mu4_axifix2.png`` (grade) and ``gandak_trg_mask_axifix2.png`` (release 1.3). The figures in the
 README and the integration notes therefore stand for both runs.
 
 Hand-off and extra DRC

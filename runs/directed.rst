@@ -42,8 +42,10 @@ The clearing edge is found by looking at the register file's ``RUN`` bit from th
 Results
 -------
 
-``make directed`` at the commit that added it: 23 passed, 0 failed on each RTL, in about 30 s
-each. Some lines of release 1.0's run:
+``make directed`` at 8d0dfab, the commit that added it: 23 passed, 0 failed on each RTL, in
+about 30 s each, and the same in CI on 8d0dfab, 3930431 and 0e0592d. The ``run_clear`` cases
+repeat the simulation that placed the interface's drop after a frame's first beat at the edge
+after the one at which ``RUN`` is cleared, not at that edge. Some lines of release 1.0's run:
 
 .. code-block:: text
 

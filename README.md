@@ -401,8 +401,8 @@ sign-off figures exactly.
   not reach them: its setup view of the inputs is slightly optimistic and its
   hold view slightly pessimistic. The hand-offs of the earlier releases
   counted the block's own assumed drivers into the models' arcs
-  (`runs/handoff.rst`), which hid up to 41 ps of hold at the chip at the fast
-  corner.
+  (`runs/handoff.rst`, run `handoff_models` at 25a8375 on `axifix2`'s
+  databases), which hid up to 41 ps of hold at the chip at the fast corner.
 
 The locked limits give `cells = 64000`, a ceiling at twice the estimate,
 since synthesis settings alone move the count by half (the first synthesis
@@ -425,11 +425,13 @@ configurations are unchanged since, unless named:
   cleared, and the outcome table gives `trk_ready` one more cycle at 1 after
   `RUN` is cleared between frames. The directed testbench (`make directed`,
   `runs/directed.rst`) checks both on release 1.0's and the grade's RTL, and
-  checks reads across a core reset there too.
+  checks reads across a core reset there too (23 of 23 cases on each at
+  8d0dfab, and in every CI run since).
 - Closed: the hand-off's timing models leave out the constraints' driving
   cells, which the models had counted into every arc of a pin (up to 15.7 ps
-  of clock-to-output and 41.1 ps of input hold at the fast corner on the
-  rebuilt databases, `runs/handoff.rst`).
+  of clock-to-output and 41.1 ps of input hold at the fast corner, run
+  `handoff_models` at 25a8375, `runs/handoff.rst`); `make handoff` in the
+  `clean1` clone at 8d0dfab wrote the same models.
 - Closed: the four databases with the mended front end, from one `make
   signoff` in a clean clone at one commit from an empty `build/`, each at
   SIGNOFF PASS with `--record` and `--release`, and the project's own checks
